@@ -6,10 +6,10 @@
 #   $(call view_rules,BLOCK,STAGE,CORNER)              build/BLOCK/abstract/BLOCK_CORNER.lib from STAGE.odb,
 #                                                      and BLOCK.lef from the SS session
 # A stage reruns only when the content of its inputs changes (scripts, settings, SDC, the previous
-# database, EXTRA files and the tool version), never on dates alone. BLOCK_SDC names the flow SDC and
+# database, EXTRA files, the tool version and the thread count), never on dates alone. BLOCK_SDC names the flow SDC and
 # BLOCK_SDC_FILES every file it reads.
 
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -22,8 +22,17 @@ SHELL := /bin/bash
 
 YOSYS_VERSION := $(shell $(YOSYS) -V 2>/dev/null)
 OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(addprefix flow/lib/,checks.tcl floorplan.tcl scan.tcl setup.tcl stage.tcl)
 CORNERS := SS TT FF
+
+# Stages from the clock tree on load the slow and the fast corner; those after it read the SDC with the tree built
+TREE_STAGES := cts global_route detail_route final
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+SLICE_CELL_LEFS := $(CELL_LEFS) $(PLATFORM)/lef/fakeregfile_64x64.lef $(PLATFORM)/lef/fakeram7_64x256.lef
+comma := ,
+space := $(subst ,, )
 
 .PHONY: all synth slice-place slice-abstract ci-flow check-floorplan check-floorplan-bad check-flow-bad model signoff FORCE
 all: slice-place
@@ -56,12 +65,13 @@ endef
 # Stage rules
 define stage_rules
 build/$(1)/stamps/$(2).stamp: $(4) FORCE
-	$$(call stamp,$(4) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(3).tcl $$($(1)_SDC_FILES) $(5),$(OPENROAD_VERSION))
+	$$(call stamp,$(4) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(3).tcl $$($(1)_SDC_FILES) $(5),$(OPENROAD_VERSION) $(NUM_THREADS) $$($(1)_$(2)_CORNERS) $$($(1)_$(2)_TREE))
 
 build/$(1)/$(2).odb: build/$(1)/stamps/$(2).stamp
 	@echo "flow: $(1) $(2)"
 	@mkdir -p build/$(1)/logs
 	BLOCK=$(1) STAGE=$(2) SCRIPT=$(3) INPUT=$(4) OUTPUT=$$@ REPORT=build/$(1)/reports/$(2).rpt SDC=$$($(1)_SDC) \
+	    CORNER="$$(or $$($(1)_$(2)_CORNERS),SS)" TREE_BUILT=$$(or $$($(1)_$(2)_TREE),0) \
 	    $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/stage.tcl 2>&1 | tee build/$(1)/logs/$(2).log
 
 $(1)-$(2): build/$(1)/$(2).odb
@@ -72,7 +82,7 @@ endef
 define view_rules
 build/$(1)/abstract/$(1)_$(3).lib: build/$(1)/stamps/view_$(3).stamp
 	@mkdir -p build/$(1)/logs
-	BLOCK=$(1) STAGE=view_$(3) SCRIPT=lib/abstract INPUT=build/$(1)/$(2).odb OUTPUT= CORNER=$(3) TIMING_VIEW=1 \
+	BLOCK=$(1) STAGE=view_$(3) SCRIPT=lib/abstract INPUT=build/$(1)/$(2).odb OUTPUT= CORNER=$(3) TIMING_VIEW=1 TREE_BUILT=1 \
 	    REPORT=build/$(1)/reports/view_$(3).rpt SDC=$$($(1)_SDC) \
 	    $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/stage.tcl 2>&1 | tee build/$(1)/logs/view_$(3).log
 
@@ -80,17 +90,35 @@ build/$(1)/stamps/view_$(3).stamp: build/$(1)/$(2).odb FORCE
 	$$(call stamp,build/$(1)/$(2).odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/lib/abstract.tcl $$($(1)_SDC_FILES),$(OPENROAD_VERSION))
 endef
 
+# GDS, streamed from the final DEF with the cell layouts
+define gds_rules
+build/$(1)/final.gds: build/$(1)/final.odb scripts/stream_gds.py
+	$(PYTHON) scripts/stream_gds.py build/$(1)/final.def $$@.partial $(1) $$(subst $$(space),$$(comma),$(strip $(2))) \
+	    $$(subst $$(space),$$(comma),$(strip $(3))) 2>&1 | tee build/$(1)/logs/gds.log
+	mv $$@.partial $$@
+endef
+
 # gve_slice
 gve_slice_RTL := rtl/gve_slice.v $(sort $(wildcard rtl/slice_*.v)) rtl/gve_rf_64x64.v rtl/gve_sram_64x256.v rtl/gve_clock_gate.v
 gve_slice_SDC := constraints/gve_slice.sdc
 gve_slice_SDC_FILES := constraints/gve_slice.sdc /opt/signoff/sdc.tcl
+$(foreach stage,$(TREE_STAGES),$(eval gve_slice_$(stage)_CORNERS := SS FF))
+$(foreach stage,$(filter-out cts,$(TREE_STAGES)),$(eval gve_slice_$(stage)_TREE := 1))
 $(eval $(call synth_rules,gve_slice))
 $(eval $(call stage_rules,gve_slice,floorplan,gve_slice/floorplan,build/synth/gve_slice/netlist.v))
 $(eval $(call stage_rules,gve_slice,power,gve_slice/power,build/gve_slice/floorplan.odb))
 $(eval $(call stage_rules,gve_slice,global_place,gve_slice/place,build/gve_slice/power.odb))
 $(eval $(call stage_rules,gve_slice,repair,gve_slice/place,build/gve_slice/global_place.odb))
 $(eval $(call stage_rules,gve_slice,detail_place,gve_slice/place,build/gve_slice/repair.odb))
-$(foreach corner,$(CORNERS),$(eval $(call view_rules,gve_slice,detail_place,$(corner))))
+$(eval $(call stage_rules,gve_slice,stitch,gve_slice/scan,build/gve_slice/detail_place.odb))
+$(eval $(call stage_rules,gve_slice,cts,gve_slice/clock,build/gve_slice/stitch.odb,flow/lib/clock.tcl))
+build/gve_slice/scan/chains.txt: build/gve_slice/cts.odb
+	@test -f $@
+$(eval $(call stage_rules,gve_slice,global_route,lib/route,build/gve_slice/cts.odb))
+$(eval $(call stage_rules,gve_slice,detail_route,lib/route,build/gve_slice/global_route.odb))
+$(eval $(call stage_rules,gve_slice,final,lib/route,build/gve_slice/detail_route.odb))
+$(eval $(call gds_rules,gve_slice,$(SLICE_CELL_LEFS),$(CELL_GDS)))
+$(foreach corner,$(CORNERS),$(eval $(call view_rules,gve_slice,final,$(corner))))
 
 SLICE_ABSTRACT_LEF := build/gve_slice/abstract/gve_slice.lef
 SLICE_ABSTRACT_LIBS := $(foreach corner,$(CORNERS),build/gve_slice/abstract/gve_slice_$(corner).lib)
@@ -100,6 +128,9 @@ slice-place: build/gve_slice/detail_place.odb
 	CHECKS="gve_slice=$<" $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
 slice-abstract: $(SLICE_ABSTRACT_LEF) $(SLICE_ABSTRACT_LIBS)
+
+.PHONY: slice-final
+slice-final: build/gve_slice/final.gds $(SLICE_ABSTRACT_LEF) $(SLICE_ABSTRACT_LIBS)
 
 # Top level
 -include flow/gve_top/rules.mk
@@ -156,3 +187,58 @@ model:
 signoff:
 	@echo "signoff: not wired yet; run 'signoff run signoff/NAME.toml' by hand"
 	@exit 1
+
+# Targets beyond sign-off, and flat timing across the hierarchy
+TARGETS_SLICE_DB ?= build/gve_slice/final.odb
+TARGETS_TOP_DB ?= build/gve_top/final.odb
+TARGETS_SLICE_REPORT ?= build/signoff/gve_slice/report.json
+TARGETS_TOP_REPORT ?= build/signoff/gve_top/report.json
+STA ?= sta
+TARGET_CASES := tests/cases/targets
+TARGET_REPORTS := --slice-report $(TARGET_CASES)/gve_slice.json --top-report $(TARGET_CASES)/gve_top.json
+FLAT_BAD := build/checks/flat-bad
+
+.PHONY: targets targets-bad flat-sta flat-sta-bad
+targets:
+	$(PYTHON) scripts/check_targets.py --slice-db $(TARGETS_SLICE_DB) --top-db $(TARGETS_TOP_DB) \
+	    --slice-report $(TARGETS_SLICE_REPORT) --top-report $(TARGETS_TOP_REPORT)
+
+# Each spoiled input must fail the target check with its own message
+define target_case
+	@echo "targets-bad: $(1)"
+	@if $(PYTHON) scripts/check_targets.py --out build/checks/targets-bad $(2) > build/checks/targets-bad/$(1).log 2>&1; then \
+	    cat build/checks/targets-bad/$(1).log; echo "targets-bad: $(1) passed the check"; exit 1; fi
+	@grep -E '$(3)' build/checks/targets-bad/$(1).log || \
+	    { cat build/checks/targets-bad/$(1).log; echo "targets-bad: $(1) failed without '$(3)'"; exit 1; }
+
+endef
+
+targets-bad:
+	@mkdir -p build/checks/targets-bad
+	@$(PYTHON) scripts/check_targets.py --out build/checks/targets-bad --figures $(TARGET_CASES)/good.figures $(TARGET_REPORTS) \
+	    > build/checks/targets-bad/clean.log 2>&1 || { cat build/checks/targets-bad/clean.log; echo "targets-bad: the clean case fails"; exit 1; }
+	$(call target_case,ir_over,--figures $(TARGET_CASES)/good.figures $(TARGET_REPORTS) --top-report $(TARGET_CASES)/gve_top_ir_over.json,^FAIL ir_drop VDD: 0.480% slice \+ 2.620% top = 3.100%)
+	$(call target_case,no_vss,--figures $(TARGET_CASES)/good.figures $(TARGET_REPORTS) --top-report $(TARGET_CASES)/gve_top_no_vss.json,^FAIL ir_drop VSS: .*has no item drop/VSS)
+	$(call target_case,unparsed,--figures $(TARGET_CASES)/unparsed.figures $(TARGET_REPORTS),^FAIL figures: .*line 17 not understood)
+	$(call target_case,no_database,--slice-db build/checks/targets-bad/absent.odb --top-db $(TARGETS_TOP_DB) $(TARGET_REPORTS),^FAIL figures gve_slice: .*absent.odb is missing)
+	@echo "targets-bad: every spoiled input failed with its message"
+
+flat-sta:
+	STA=$(STA) $(STA) -no_init -no_splash -exit scripts/flat_sta.tcl
+
+# A missing SPEF must stop the run before the first session, and a slice SPEF that holds only the
+# clock net must fail on unannotated nets (this case needs the final netlists and the top's SPEF)
+flat-sta-bad:
+	@mkdir -p $(FLAT_BAD)
+	@echo "flat-sta-bad: missing slice SPEF"
+	@if FLAT_OUT=$(FLAT_BAD) FLAT_GVE_SLICE_SPEF_DIR=$(FLAT_BAD)/absent STA=$(STA) $(STA) -no_init -no_splash -exit scripts/flat_sta.tcl \
+	    > $(FLAT_BAD)/missing_spef.log 2>&1; then cat $(FLAT_BAD)/missing_spef.log; echo "flat-sta-bad: ran without the slice's SPEF"; exit 1; fi
+	@grep '^flat_sta: FAIL $(FLAT_BAD)/absent/SS.spef is missing' $(FLAT_BAD)/missing_spef.log || \
+	    { cat $(FLAT_BAD)/missing_spef.log; echo "flat-sta-bad: no missing-file message"; exit 1; }
+	@echo "flat-sta-bad: slice SPEF with the clock net alone"
+	@if FLAT_OUT=$(FLAT_BAD) FLAT_SESSIONS='{func SS}' FLAT_GVE_SLICE_SPEF_DIR=tests/cases/flat_sta STA=$(STA) \
+	    $(STA) -no_init -no_splash -exit scripts/flat_sta.tcl > $(FLAT_BAD)/unannotated.log 2>&1; then \
+	    cat $(FLAT_BAD)/unannotated.log; echo "flat-sta-bad: passed with the slice's nets unannotated"; exit 1; fi
+	@grep -E '^flat_sta: FAIL func SS: [0-9]+ loaded nets have no parasitics' $(FLAT_BAD)/unannotated.log || \
+	    { cat $(FLAT_BAD)/unannotated.log; echo "flat-sta-bad: no unannotated-net message"; exit 1; }
+	@echo "flat-sta-bad: both spoiled inputs failed with their message"

@@ -22,12 +22,12 @@ record() {
     fi
 }
 
-# start the bench, coverage of the bench's rules and mutants at both levels
-echo "ci: bench and mutants at both levels, in the background"
-signoff run signoff/gve_top.toml --only lock,design,bench,mutants --out "$out/gve_top" -j 6 \
+# start the bench, its coverage and mutants at both levels
+echo "ci: bench, coverage and mutants at both levels, in the background"
+signoff run signoff/gve_top.toml --only lock,design,bench,mutants,coverage --out "$out/gve_top" -j 6 \
     > "$out/gve_top.log" 2>&1 &
 top_pid=$!
-signoff run signoff/gve_slice.toml --only lock,design,bench,mutants --out "$out/gve_slice" -j 3 \
+signoff run signoff/gve_slice.toml --only lock,design,bench,mutants,coverage --out "$out/gve_slice" -j 3 \
     > "$out/gve_slice.log" 2>&1 &
 slice_pid=$!
 

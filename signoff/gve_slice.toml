@@ -1,6 +1,11 @@
 include = "signoff/gve_slice.limits.toml"
 design = "designs/gve_slice.json"
 
+[files]
+synth = "build/synth/gve_slice/netlist.v"
+odb = "build/gve_slice/final.odb"
+gds = "build/gve_slice/final.gds"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.v"]

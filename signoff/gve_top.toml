@@ -1,5 +1,10 @@
-include = "signoff/gve_top.limits.toml"
+include = ["signoff/gve_top.limits.toml", "signoff/gve_top.coverage.toml"]
 design = "designs/gve_top.json"
+
+[files]
+synth = "build/gve_top/netlist.v"
+odb = "build/gve_top/final.odb"
+gds = "build/gve_top/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -64,10 +69,12 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # Hardened slice
-# The top's sign-off reads the slice's abstract and timing views from the slice flow. An early run
-# before the slice is placed sees the slice's RTL ports only.
+# The top's sign-off reads the slice's abstract, timing views and GDS from the slice flow.
 [[macro]]
 name = "gve_slice"
+lef = "build/gve_slice/abstract/gve_slice.lef"
+gds = "build/gve_slice/final.gds"
+lib = { SS = "build/gve_slice/abstract/gve_slice_SS.lib", TT = "build/gve_slice/abstract/gve_slice_TT.lib", FF = "build/gve_slice/abstract/gve_slice_FF.lib" }
 
 # Sign-off modes
 [[mode]]

@@ -887,6 +887,10 @@ module gve_tb;
     last_base = base;
     last_seed = seed;
     t = new(index, mode, rows, columns, base, shadow_timing, seed, mix(seed ^ (index * 32'h9e3779b9)));
+
+    // Set the vector seed again, because Verilator passes a function call as a constructor argument as zero,
+    // which gave every tile the same vector
+    t.vector_seed = mix(seed ^ (index * 32'h9e3779b9));
     t.generate_contents(pattern);
     t.compute();
     load_weights(t);
@@ -1075,12 +1079,14 @@ module gve_tb;
     add_step(STEP_SET, int'(knob), value, pc);
   endfunction
 
-  function automatic void reset_core(int length);
-    add_step(STEP_CORE_RESET, length);
+  // Reset the core, in scan test mode if asked, and push the next tiles of the script while it is held
+  function automatic void reset_core(int length, bit scan = 0, int tiles_held = 0);
+    add_step(STEP_CORE_RESET, length, int'(scan), tiles_held);
   endfunction
 
-  function automatic void reset_axi(int length, timing_t timing_after);
-    add_step(STEP_AXI_RESET, length, 0, 0, 0, 0, timing_after);
+  // Reset the AXI domain, in scan test mode if asked
+  function automatic void reset_axi(int length, timing_t timing_after, bit scan = 0);
+    add_step(STEP_AXI_RESET, length, int'(scan), 0, 0, 0, timing_after);
   endfunction
 
   function automatic void fill_queue();
@@ -1152,6 +1158,93 @@ module gve_tb;
     endcase
   endfunction
 
+  // Scan test mode bypasses the reset synchronizers
+  //
+  // The ports are taken busy into the reset, so that a reset that passed the two synchronizer stages would still
+  // find one of them high one cycle after the port falls.
+  function automatic bit core_ports_busy();
+    bit busy = vu_vec_ready || vu_res_valid;
+    for (int n = 0; n < 8; n++) begin
+      busy |= pc_cmd_valid[n];
+    end
+    return busy;
+  endfunction
+
+  task automatic scan_reset_wait();
+    longint start = cycle;
+    test_mode = 1;
+    idle_cycles(1);
+    while (!core_ports_busy()) begin
+      if (cycle - start > 2000) begin
+        fail("bench/scan_reset", "no core port was busy for 2000 cycles before the reset in scan test mode");
+      end
+      idle_cycles(1);
+    end
+    note("test_mode raised, the core reset bypasses its synchronizer");
+  endtask
+
+  function automatic bit axi_ports_busy();
+    return axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid;
+  endfunction
+
+  task automatic scan_axi_reset_wait();
+    longint start = cycle;
+    test_mode = 1;
+    idle_cycles(1);
+    while (!axi_ports_busy()) begin
+      if (cycle - start > 2000) begin
+        fail("bench/scan_reset", "no AXI port was busy for 2000 cycles before the reset in scan test mode");
+      end
+      idle_cycles(1);
+    end
+    note("test_mode raised, the AXI reset bypasses its synchronizer");
+  endtask
+
+  // Check the AXI ports one axi_clk cycle after the reset port fell
+  task automatic scan_axi_reset_check();
+    @(posedge axi_clk);
+    idle_cycles(1);
+    if (axi_ports_busy()) begin
+      fail("reset/scan_bypass", $sformatf("in scan test mode the AXI ports were still busy one axi_clk cycle into the reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
+                                          axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+    end
+  endtask
+
+  // Check the ports one cycle after the reset port fell
+  task automatic scan_reset_check();
+    idle_cycles(1);
+    if (core_ports_busy()) begin
+      string valid = "";
+      for (int n = 0; n < 8; n++) begin
+        valid = {valid, pc_cmd_valid[n] ? "1" : "0"};
+      end
+      fail("reset/scan_bypass", $sformatf("in scan test mode the core ports were still busy one cycle into the reset (vu_vec_ready %b vu_res_valid %b pc cmd_valid %s)",
+                                          vu_vec_ready, vu_res_valid, valid));
+    end
+  endtask
+
+  // Push a tile once the descriptor queue has room
+  task automatic queue_tile(step_t step);
+    logic [31:0] value;
+    longint start = cycle;
+    tile t = make_tile(step.first, step.second, step.third, step.fourth, step.fifth != 0);
+    forever begin
+      read_register(REG_STATUS, value);
+      if (value[1:0] < 2) begin
+        break;
+      end
+      if (cycle - start > 100000) begin
+        fail("watchdog/queue", "the descriptor queue stayed full for 100000 cycles");
+      end
+      idle_cycles(8);
+    end
+    push_descriptor(t.mode, t.rows, t.columns, t.base);
+    accept_tile(t);
+    push_pending = 0;
+    read_register(REG_QUEUED, value);
+    read_register(REG_ERROR, value);
+  endtask
+
   task automatic execute(step_t step);
     logic [31:0] value;
     logic [31:0] again;
@@ -1162,22 +1255,7 @@ module gve_tb;
       end
 
       STEP_TILE: begin
-        tile t = make_tile(step.first, step.second, step.third, step.fourth, step.fifth != 0);
-        forever begin
-          read_register(REG_STATUS, value);
-          if (value[1:0] < 2) begin
-            break;
-          end
-          if (cycle - start > 100000) begin
-            fail("watchdog/queue", "the descriptor queue stayed full for 100000 cycles");
-          end
-          idle_cycles(8);
-        end
-        push_descriptor(t.mode, t.rows, t.columns, t.base);
-        accept_tile(t);
-        push_pending = 0;
-        read_register(REG_QUEUED, value);
-        read_register(REG_ERROR, value);
+        queue_tile(step);
       end
 
       STEP_REFUSE: begin
@@ -1276,10 +1354,20 @@ module gve_tb;
           idle_cycles(1);
         end
         idle_cycles(1);
+        if (step.second != 0) begin
+          scan_reset_wait();
+        end
         rst_n = 0;
         start = cycle;
         note($sformatf("core reset asserted, %0d read beats so far", total_beats));
-        idle_cycles(12);
+        // Check the bypass, and leave scan test mode once both synchronizer stages hold the reset
+        if (step.second != 0) begin
+          scan_reset_check();
+          idle_cycles(11);
+          test_mode = 0;
+        end else begin
+          idle_cycles(12);
+        end
         read_register(REG_STARTED, value);
         first_queued = started_offset + int'(value[15:0]);
         lose_tiles(res_tile, first_queued, "core reset");
@@ -1287,6 +1375,12 @@ module gve_tb;
         res_entry = 0;
         vec_tile = next_live(first_queued);
         vec_beat = 0;
+        for (int index = 0; index < step.third; index++) begin
+          if (script.size() == 0 || script[0].kind != STEP_TILE) begin
+            fail("bench/script", "a core reset is asked to hold tiles that the script does not give next");
+          end
+          queue_tile(script.pop_front());
+        end
         while (cycle - start < step.first) begin
           idle_cycles(1);
         end
@@ -1312,10 +1406,21 @@ module gve_tb;
         started_offset = tiles.size();
         read_ticket = issue_read(REG_STATUS);
         idle_cycles(2);
+        if (step.second != 0) begin
+          scan_axi_reset_wait();
+        end
         rst_axi_n = 0;
         axi_in_reset = 1;
         note($sformatf("AXI reset asserted with a read outstanding, %0d read beats so far", total_beats));
-        repeat (step.first) @(posedge axi_clk);
+
+        // Check the bypass, and leave scan test mode once both synchronizer stages hold the reset
+        if (step.second != 0) begin
+          scan_axi_reset_check();
+          repeat (step.first - 1) @(posedge axi_clk);
+          test_mode = 0;
+        end else begin
+          repeat (step.first) @(posedge axi_clk);
+        end
         idle_cycles(1);
         if (!read_aborts.exists(read_ticket) || !read_aborts[read_ticket]) begin
           note("the read outstanding at the AXI reset had completed before it");
@@ -1726,6 +1831,15 @@ module gve_tb;
     check_done();
     add_tile(MODE_K, 128, 1024);
     add_tile(MODE_V, 128, 256);
+    wait_idle();
+
+    // Reset the AXI domain in scan test mode with a tile running
+    add_tile(MODE_K, 128, 2048);
+    wait_beats(400);
+    reset_axi(16, BENCH_TIMING, 1);
+    wait_idle();
+    check_done();
+    add_tile(MODE_V, 64, 256);
     finish();
   endfunction
 
@@ -1762,6 +1876,23 @@ module gve_tb;
       add_tile(MODE_K, 32, 256);
       wait_idle();
     end
+
+    // Reset in scan test mode with reads in flight, then use each descriptor slot twice
+    add_tile(MODE_K, 256, 2048);
+    add_tile(MODE_V, 256, 512);
+    wait_beats(1200);
+    reset_core(20, 1);
+    add_tile(MODE_K, 64, 1024);
+    add_tile(MODE_V, 64, 512);
+    add_tile(MODE_K, 32, 256);
+    add_tile(MODE_V, 32, 256);
+    wait_idle();
+
+    // Queue two one-set tiles of one chunk count while the core is held in reset, so that both are loaded
+    // before the schedulers end their start-up wait and the second follows the first without a gap
+    reset_core(200, 0, 2);
+    add_tile(MODE_K, 32, 256);
+    add_tile(MODE_K, 16, 256);
     finish();
   endfunction
 

@@ -1,3 +1,41 @@
 # gve_slice clock tree
-# Builds the clock tree on the detailed placement; written with the routing stages.
-error "clock tree stage not written yet"
+
+source flow/lib/clock.tcl
+
+# Estimate clock wires on M5
+set_wire_rc -clock -layer M5
+
+# Prepare the sinks
+merge_chained_gates
+set detached [detach_macro_clocks $macros]
+
+# Build the tree
+# The tree builder takes each clock gate's subtree as an insertion delay and delays the ungated
+# registers to match it.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    -sink_clustering_enable
+attach_macro_clocks $detached
+
+# Reorder the chains by clock leaf
+# Neighbours on one leaf need no hold buffer between them. Stitched by location alone, the chains
+# took about 7,600 hold buffers in the slice.
+restitch_by_clock build/$block/scan/stitched.txt build/$block/scan/chains.txt
+detailed_placement
+
+# Read the port budgets again against the built tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+report_clock_tree $report_file
+report_timing $report_file 10
+
+# Repair setup, then hold at both corners
+allow_repair_flavors
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -setup_margin 5
+detailed_placement
+optimize_mirroring
+check_placement
+estimate_parasitics -placement
+report_stage $report_file
+report_timing $report_file 10

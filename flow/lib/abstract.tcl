@@ -7,8 +7,19 @@
 set view_dir build/$block/abstract
 file mkdir $view_dir
 
-# Estimate wires as placed
-estimate_parasitics -placement
+# Extract the routed wires, or estimate them before routing
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # Write the corner's timing model
 write_timing_model -library_name ${block}_$corner -cell_name $block $view_dir/${block}_$corner.lib

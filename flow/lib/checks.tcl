@@ -236,6 +236,7 @@ proc path_levels {path start} {
 proc report_timing {file count} {
     set report [open $file a]
     puts $report [format "setup WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+    puts $report [format "hold WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
     puts $report "worst endpoints: slack (ps), levels, start, end"
     foreach end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
         set path [$end path]

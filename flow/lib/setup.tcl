@@ -9,7 +9,8 @@
 #   liberty_files CORNER FLAVORS      the kit's cell Liberty, CORNER SS, TT or FF, FLAVORS from R L SL
 #   macro_liberty_files               Liberty of the block's $macros (typical view only)
 #   read_platform                     technology, cell and macro LEFs (OpenROAD)
-#   read_libraries CORNER             cell Liberty of every flavour, then the macros (OpenROAD)
+#   read_libraries CORNERS            cell Liberty of every flavour, then the macros (OpenROAD); with several
+#                                     corners, one timing corner each
 #   read_constraints FILE             SDC in which every object query must match (OpenROAD)
 #   apply_routing_layers              signal and clock layers M2 and M4 up to $max_routing_layer, with the
 #                                     platform's global-route adjustment
@@ -75,18 +76,27 @@ proc read_platform {} {
     }
 }
 
-proc read_libraries {corner} {
+proc read_libraries {corners} {
     global flow_platform
     source $flow_platform/liberty_suppressions.tcl
-    foreach lib [liberty_files $corner {R L SL}] {
-        read_liberty $lib
+    set option {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
     }
-    foreach lib [macro_liberty_files] {
-        read_liberty $lib
-    }
-    if {[info exists ::block_libs]} {
-        foreach lib [dict get $::block_libs $corner] {
-            read_liberty $lib
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set option [list -corner $corner]
+        }
+        foreach lib [liberty_files $corner {R L SL}] {
+            read_liberty {*}$option $lib
+        }
+        foreach lib [macro_liberty_files] {
+            read_liberty {*}$option $lib
+        }
+        if {[info exists ::block_libs]} {
+            foreach lib [dict get $::block_libs $corner] {
+                read_liberty {*}$option $lib
+            }
         }
     }
 }

@@ -7,8 +7,8 @@
 #            loaded and the SDC read
 #   INPUT    the previous stage's .odb, or the synthesized netlist for the first stage
 #   OUTPUT   the .odb written after the script (none if empty); REPORT the stage's report
-#   SDC      the flow constraints; CORNER the Liberty corner (default SS); TIMING_VIEW=1 sets $timing_view
-#            for the SDC
+#   SDC      the flow constraints; CORNER the Liberty corners (default SS; "SS FF" loads both); TIMING_VIEW=1 sets $timing_view
+#            for the SDC; TREE_BUILT=1 reads the SDC with the clock tree built
 # A stage that fails writes no database, so make runs it again.
 
 source flow/lib/setup.tcl
@@ -36,6 +36,9 @@ if {[file extension $::env(INPUT)] eq ".v"} {
 }
 if {[info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW)} {
     set timing_view 1
+}
+if {[info exists ::env(TREE_BUILT)] && $::env(TREE_BUILT)} {
+    set ::clock_tree_built 1
 }
 read_constraints $::env(SDC)
 source $flow_platform/setRC.tcl

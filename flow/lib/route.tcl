@@ -1,0 +1,45 @@
+# Routing and final stages
+
+switch $stage {
+    global_route {
+        # Route globally
+        global_route -congestion_iterations 50 -congestion_report_file build/$block/reports/congestion.rpt -verbose
+        estimate_parasitics -global_routing
+        report_timing $report_file 10
+
+        # Repair what the routes show, then route the changes
+        global_route -start_incremental
+        allow_repair_flavors
+        repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+        repair_timing -hold -hold_margin 10 -setup_margin 5
+        detailed_placement -max_displacement {100 100}
+        global_route -end_incremental -congestion_report_file build/$block/reports/congestion.rpt
+        estimate_parasitics -global_routing
+        report_stage $report_file
+        report_timing $report_file 10
+    }
+    detail_route {
+        # Route on M2 and up
+        # Extraction drops the router's patches, so the routed layout is timed by sign-off and by the views.
+        detailed_route -output_drc build/$block/reports/route_drc.rpt -bottom_routing_layer M2 \
+            -top_routing_layer $max_routing_layer -save_guide_updates -verbose 1
+        report_stage $report_file
+    }
+    final {
+        # Fill the rows
+        # Each flavour's implant needs its own fillers beside LVT and SLVT cells.
+        filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+            FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+        global_connect
+        check_placement
+
+        # Check antennas
+        # The kit's technology LEF has no antenna rules, so this only confirms that nothing is found.
+        check_antennas -report_file build/$block/reports/antenna.rpt
+
+        # Write the netlist and the DEF for the GDS
+        write_verilog build/$block/final.v
+        write_def build/$block/final.def
+        report_stage $report_file
+    }
+}
