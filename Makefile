@@ -183,10 +183,32 @@ pictures: build/gve_slice/detail_place.odb build/gve_top/detail_place.odb
 model:
 	$(MAKE) -C model/murphi
 
-# Sign-off runs the signoff command on every level; it is wired once the configurations exist
-signoff:
-	@echo "signoff: not wired yet; run 'signoff run signoff/NAME.toml' by hand"
-	@exit 1
+# Sign-off
+# Builds both levels to GDS, runs signoff on the slice and then on the top (whose levels check reads the
+# slice's run), then the project's own scripts. Each step runs even when an earlier one failed, and the
+# target fails if any did; build/signoff/summary.txt lists them.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS := scan-sim xcheck flat-sta targets route-report clock-report
+
+.PHONY: signoff signoff-runs own-checks
+signoff: slice-final top-final
+	@rm -f build/signoff/summary.txt
+	@mkdir -p build/signoff
+	@$(MAKE) --no-print-directory -k signoff-runs own-checks; status=$$?; cat build/signoff/summary.txt; exit $$status
+
+signoff-runs:
+	@for level in gve_slice gve_top; do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record > build/signoff/$$level.log 2>&1; \
+	    echo "signoff $$level: exit $$? ($$(tail -n 1 build/signoff/$$level.log))" >> build/signoff/summary.txt; \
+	done
+	@! grep -q 'exit [^0]' build/signoff/summary.txt
+
+own-checks:
+	@for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; \
+	    echo "$$check: exit $$?" >> build/signoff/summary.txt; \
+	done
+	@! grep -q 'exit [^0]' build/signoff/summary.txt
 
 # Targets beyond sign-off, and flat timing across the hierarchy
 TARGETS_SLICE_DB ?= build/gve_slice/final.odb
@@ -242,3 +264,58 @@ flat-sta-bad:
 	@grep -E '^flat_sta: FAIL func SS: [0-9]+ loaded nets have no parasitics' $(FLAT_BAD)/unannotated.log || \
 	    { cat $(FLAT_BAD)/unannotated.log; echo "flat-sta-bad: no unannotated-net message"; exit 1; }
 	@echo "flat-sta-bad: both spoiled inputs failed with their message"
+
+# Four-state check of the top after reset, on the RTL and on a netlist pair
+# xcheck-bad runs the RTL with one control flop left without reset and must fail on that port.
+XCHECK_TOP_NETLIST ?= build/synth/gve_top/netlist.v
+XCHECK_SLICE_NETLIST ?= build/synth/gve_slice/netlist.v
+XCHECK_BAD := build/sims/xcheck/bad
+
+.PHONY: xcheck xcheck-final xcheck-bad
+xcheck: $(XCHECK_TOP_NETLIST) $(XCHECK_SLICE_NETLIST)
+	bash scripts/xcheck.sh rtl build/sims/xcheck/rtl
+	bash scripts/xcheck.sh netlist build/sims/xcheck/netlist $(XCHECK_TOP_NETLIST) $(XCHECK_SLICE_NETLIST)
+
+xcheck-final: build/gve_top/final.v build/gve_slice/final.v
+	bash scripts/xcheck.sh netlist build/sims/xcheck/final $^
+
+xcheck-bad:
+	@rm -rf $(XCHECK_BAD)
+	@mkdir -p $(XCHECK_BAD)/rtl
+	cp rtl/*.v $(XCHECK_BAD)/rtl/
+	patch -s -d $(XCHECK_BAD) -p1 < tests/cases/xcheck_no_reset.patch
+	@if bash scripts/xcheck.sh rtl $(XCHECK_BAD) $(XCHECK_BAD)/rtl > $(XCHECK_BAD)/run.log 2>&1; then \
+	    cat $(XCHECK_BAD)/run.log; echo "xcheck-bad: the flop without reset passed"; exit 1; fi
+	@grep '^xcheck: FAIL axi_bvalid = x' $(XCHECK_BAD)/run.log || \
+	    { cat $(XCHECK_BAD)/run.log; echo "xcheck-bad: axi_bvalid not reported"; exit 1; }
+	@echo "xcheck-bad: the flop without reset failed the check"
+
+# Scan shift through every chain of the final netlists, with the order files the stitching wrote
+# scan-sim-bad swaps two flops of one chain and skips a flop of another in a copy of the slice, and
+# must fail on both chains.
+SCAN_SLICE_NETLIST ?= build/gve_slice/final.v
+SCAN_SLICE_CHAINS ?= build/gve_slice/scan/chains.txt
+SCAN_TOP_NETLIST ?= build/gve_top/final.v
+SCAN_TOP_CHAINS ?= build/gve_top/scan/chains.txt
+SCAN_BAD := build/sims/scan/bad
+
+.PHONY: scan-sim scan-sim-slice scan-sim-top scan-sim-bad
+scan-sim: scan-sim-slice scan-sim-top
+
+scan-sim-slice: $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS)
+	bash scripts/scan_sim.sh gve_slice build/sims/scan/gve_slice $^
+
+scan-sim-top: $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS)
+	bash scripts/scan_sim.sh gve_top build/sims/scan/gve_top $^
+
+scan-sim-bad: $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS)
+	@rm -rf $(SCAN_BAD)
+	@mkdir -p $(SCAN_BAD)
+	$(PYTHON) scripts/scan_spoil.py $^ $(SCAN_BAD)/netlist.v
+	@if bash scripts/scan_sim.sh gve_slice $(SCAN_BAD) $(SCAN_BAD)/netlist.v $(SCAN_SLICE_CHAINS) > $(SCAN_BAD)/run.log 2>&1; then \
+	    cat $(SCAN_BAD)/run.log; echo "scan-sim-bad: the spoiled slice passed"; exit 1; fi
+	@grep -E '^scan_sim: chain 0: .* 0 mismatches, [1-9][0-9]* flop states wrong' $(SCAN_BAD)/run.log || \
+	    { cat $(SCAN_BAD)/run.log; echo "scan-sim-bad: the swapped flops were not found"; exit 1; }
+	@grep -E '^scan_sim: chain 1: .* [1-9][0-9]* mismatches' $(SCAN_BAD)/run.log || \
+	    { cat $(SCAN_BAD)/run.log; echo "scan-sim-bad: the skipped flop was not found"; exit 1; }
+	@echo "scan-sim-bad: both faults failed the shift"

@@ -803,9 +803,21 @@ Scan
 ====
 
 Every flop is a scan flop, except the first stages of the reset synchronizers,
-which the stitching script leaves out by name. Chains are stitched by location
-and never end on a synchronizer's first stage. The ``axi_clk`` flops have a chain
-of their own, so no chain mixes the two clocks.
+which the stitching script leaves out by name. Chains never end on a
+synchronizer's first stage, and the ``axi_clk`` flops have a chain of their own,
+so no chain mixes the two clocks.
+
+Chains are stitched twice. After detailed placement the stitching stage splits
+the flops between the chains by location (west and east halves in the slice,
+eight strips from west to east at the top) and links each chain in a serpentine
+that starts and ends near its ports. Once the clock tree is built, the clock
+stage keeps each chain's flops and ends but orders them by clock leaf, so that
+neighbours in a chain share a leaf buffer and need no hold buffer between them.
+Stitched by location alone, the slice's chains took 7,643 hold buffers. The
+order file that the clock stage writes (``build/BLOCK/scan/chains.txt``) lists
+each chain's flops in shift order and, at the top, the slice chain that it
+passes through. The ECO inserts its new flops into this order. Each scan flop's
+output is ``QN``, so a chain inverts once for each flop in it.
 
 Each slice has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``. The top
 joins them with its own flops into nine chains:
@@ -817,6 +829,38 @@ top chain    clock        contents
                           k 0 and 1)
 8            ``axi_clk``  the ``axi_clk`` flops
 ===========  ===========  =======================================================
+
+Clock trees
+===========
+
+Each level's tree is built by OpenROAD's tree builder with ``BUFx4``,
+``BUFx8`` and ``BUFx12f`` buffers, clock wires estimated on M5. The builder takes
+each clock gate's subtree as an insertion delay and delays the ungated
+registers to match it. Three changes are made around it:
+
+- A register behind a clock gate that Yosys gave a second gate of its own
+  (``wdata`` in ``slice_sched``) would sit behind two gates with an unbuffered
+  net between them, about 200 ps later than the other registers. The flow folds
+  the outer gate's enable into the inner gate, which then takes the clock
+  directly. Both enables are sampled while the clock is low, so the gated clock
+  is the same.
+- The SRAMs' clock pins are taken off the tree before it is built, because the
+  builder would give them a macro tree of their own, and each SRAM is then
+  driven by a buffer of its own from one level above the nearest leaf buffer
+  of the register tree. An SRAM's read data starts the slice's longest paths,
+  so its clock comes a little before its registers'.
+- At the top the slices' clock pins are taken off the tree too. Each slice is
+  driven from the ``clk`` port by a trunk of ``BUFx12f`` buffers, at most
+  80 um apart, down the west leg and along the bus channel. The trunks are
+  padded at their start until the four pins' arrivals agree within a buffer's
+  delay. The slice's own tree adds its latency, which the top reads from the
+  slice's timing view. The top's ``clk`` and ``axi_clk`` trees are then delayed
+  at their roots until the top's registers meet the slices' registers, so that
+  the ports between the levels keep their budgets.
+
+The project's own clock report gives insertion delay and skew for each level,
+and the skew between the top's registers and the slices' registers, which
+sign-off does not measure, since it counts one level's registers.
 
 Clock gating
 ============

@@ -1,15 +1,16 @@
 # gve_top clock trees
 
 source flow/lib/clock.tcl
+source flow/lib/trunks.tcl
 
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
 
 # Prepare the sinks
-# The slices stay sinks of the tree, which reads each one's insertion delay from its timing view
-# and clocks it that much earlier than the top's registers.
+# The slices come off the tree and get trunks of their own, below.
 merge_chained_gates
 set detached [detach_macro_clocks $macros]
+set slice_pins [lmap item [detach_macro_clocks gve_slice] {lindex $item 0}]
 
 # Build the clk and axi_clk trees
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
@@ -17,14 +18,30 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R 
 attach_macro_clocks $detached
 
 # Reorder the chains by clock leaf
-# Neighbours on one leaf need no hold buffer between them. Stitched by location alone, the chains
-# took about 7,600 hold buffers in the slice.
 restitch_by_clock build/$block/scan/stitched.txt build/$block/scan/chains.txt
 detailed_placement -max_displacement {100 100}
 
 # Read the port budgets again against the built tree
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+estimate_parasitics -placement
+
+# Clock the slices
+# Each slice's registers sit its own tree's latency behind its clk pin. Trunks run from the clk port
+# down the west leg and along the bus channel, are padded to arrive together, and the top's trees are
+# then delayed until the top's registers meet the slices' registers.
+set slice_top 0
+foreach pin $slice_pins {
+    set slice_top [expr {max($slice_top, [[[$pin getInst] getBBox] yMax])}]
+}
+set channel_y [expr {$slice_top / double([[ord::get_db_block] getDbUnitsPerMicron]) + $bus_height / 2}]
+set trunks [build_block_trunks $slice_pins clk $channel_y 80.0]
+detailed_placement -max_displacement {100 100}
+set slice_latency [liberty_clock_latency [lindex [dict get $block_libs SS] 0]]
+set target [balance_trunks $trunks $slice_latency]
+delay_register_tree clk $trunks $target
+delay_register_tree axi_clk {} $target
+detailed_placement -max_displacement {100 100}
 estimate_parasitics -placement
 report_clock_tree $report_file
 report_timing $report_file 10

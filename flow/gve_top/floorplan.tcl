@@ -75,7 +75,6 @@ set slice_pitch [expr {ceil(($slice_width + $slice_gap) / $slice_grid) * $slice_
 set slice_x0 [expr {ceil($edge_gap / $slice_grid) * $slice_grid}]
 set die_width [expr {ceil(($slice_x0 + 3 * $slice_pitch + $slice_width + $edge_gap) / 0.054) * 0.054}]
 set die_height [expr {$slice_height + $leg_height}]
-set bus_height 26.0
 set notch_x $leg_width
 set notch_y [expr {$slice_height + $bus_height}]
 puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um from (%.3f, %.3f)" $die_width $die_height \

@@ -31,7 +31,7 @@ $(eval $(call stage_rules,gve_top,detail_place,gve_top/place,build/gve_top/repai
 $(foreach stage,$(TREE_STAGES),$(eval gve_top_$(stage)_CORNERS := SS FF))
 $(foreach stage,$(filter-out cts,$(TREE_STAGES)),$(eval gve_top_$(stage)_TREE := 1))
 $(eval $(call stage_rules,gve_top,stitch,gve_top/scan,build/gve_top/detail_place.odb,$(gve_top_VIEWS) build/gve_slice/scan/chains.txt))
-$(eval $(call stage_rules,gve_top,cts,gve_top/clock,build/gve_top/stitch.odb,$(gve_top_VIEWS) flow/lib/clock.tcl))
+$(eval $(call stage_rules,gve_top,cts,gve_top/clock,build/gve_top/stitch.odb,$(gve_top_VIEWS) flow/lib/clock.tcl flow/lib/trunks.tcl))
 $(eval $(call stage_rules,gve_top,global_route,lib/route,build/gve_top/cts.odb,$(gve_top_VIEWS)))
 $(eval $(call stage_rules,gve_top,detail_route,lib/route,build/gve_top/global_route.odb,$(gve_top_VIEWS)))
 $(eval $(call stage_rules,gve_top,final,lib/route,build/gve_top/detail_route.odb,$(gve_top_VIEWS)))

@@ -19,6 +19,7 @@ foreach view_corner {SS TT FF} {
 
 # Floorplan
 set leg_width 175.0
+set bus_height 26.0
 set macro_halo 1.08
 set scan_exempt {*u_core_reset*stage1_n* *u_axi_reset*stage1_n*}
 

@@ -25,7 +25,7 @@ proc detach_macro_clocks {macros} {
             $iterm disconnect
         }
     }
-    puts "clock: [llength $detached] SRAM clock pins detached"
+    puts "clock: [llength $detached] clock pins of [join $macros {, }] detached"
     return $detached
 }
 
@@ -286,3 +286,4 @@ proc restitch_by_clock {stitched order_file} {
     }
     close $stream
 }
+

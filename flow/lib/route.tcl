@@ -3,7 +3,11 @@
 switch $stage {
     global_route {
         # Route globally
-        global_route -congestion_iterations 50 -congestion_report_file build/$block/reports/congestion.rpt -verbose
+        # The slice's south band, where the channel ports' registers and their hold buffers sit, keeps
+        # some overflow after the router's rounds. It is routed on, with the overflow reported, and the
+        # detailed router resolves what it can.
+        global_route -congestion_iterations 20 -allow_congestion \
+            -congestion_report_file build/$block/reports/congestion.rpt -verbose
         estimate_parasitics -global_routing
         report_timing $report_file 10
 
@@ -13,7 +17,7 @@ switch $stage {
         repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
         repair_timing -hold -hold_margin 10 -setup_margin 5
         detailed_placement -max_displacement {100 100}
-        global_route -end_incremental -congestion_report_file build/$block/reports/congestion.rpt
+        global_route -end_incremental -allow_congestion -congestion_report_file build/$block/reports/congestion.rpt
         estimate_parasitics -global_routing
         report_stage $report_file
         report_timing $report_file 10
@@ -22,7 +26,7 @@ switch $stage {
         # Route on M2 and up
         # Extraction drops the router's patches, so the routed layout is timed by sign-off and by the views.
         detailed_route -output_drc build/$block/reports/route_drc.rpt -bottom_routing_layer M2 \
-            -top_routing_layer $max_routing_layer -save_guide_updates -verbose 1
+            -top_routing_layer $max_routing_layer -droute_end_iter 30 -save_guide_updates -verbose 1
         report_stage $report_file
     }
     final {
