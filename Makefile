@@ -118,7 +118,9 @@ $(eval $(call stage_rules,gve_slice,global_route,lib/route,build/gve_slice/cts.o
 $(eval $(call stage_rules,gve_slice,detail_route,lib/route,build/gve_slice/global_route.odb))
 $(eval $(call stage_rules,gve_slice,final,lib/route,build/gve_slice/detail_route.odb))
 $(eval $(call gds_rules,gve_slice,$(SLICE_CELL_LEFS),$(CELL_GDS)))
-$(foreach corner,$(CORNERS),$(eval $(call view_rules,gve_slice,final,$(corner))))
+# The top is built on views of the slice after its clock tree, with placement parasitics, so that it
+# can start while the slice routes
+$(foreach corner,$(CORNERS),$(eval $(call view_rules,gve_slice,cts,$(corner))))
 
 SLICE_ABSTRACT_LEF := build/gve_slice/abstract/gve_slice.lef
 SLICE_ABSTRACT_LIBS := $(foreach corner,$(CORNERS),build/gve_slice/abstract/gve_slice_$(corner).lib)
@@ -319,3 +321,90 @@ scan-sim-bad: $(SCAN_SLICE_NETLIST) $(SCAN_SLICE_CHAINS)
 	@grep -E '^scan_sim: chain 1: .* [1-9][0-9]* mismatches' $(SCAN_BAD)/run.log || \
 	    { cat $(SCAN_BAD)/run.log; echo "scan-sim-bad: the skipped flop was not found"; exit 1; }
 	@echo "scan-sim-bad: both faults failed the shift"
+
+# Routing report and clock tree report
+# Both read whatever the flow has written and build nothing themselves.
+REPORT_THREADS ?= 4
+ROUTE_CASES := tests/cases/route_report
+ROUTE_BAD := build/reports/route-bad
+ROUTE_BAD_DB ?= build/gve_slice/detail_place.odb
+
+.PHONY: route-report route-report-bad
+route-report:
+	@mkdir -p build/reports
+	$(OPENROAD) -exit -no_init scripts/route_report.tcl 2>&1 | tee build/reports/route_report.log
+
+# Spoiled slice folders around the placed database: $(1) case, $(2) global-route log, $(3) congestion
+# report or none, $(4) DRC report, none or empty
+define route_tree
+	@rm -rf $(ROUTE_BAD)/$(1)
+	@mkdir -p $(ROUTE_BAD)/$(1)/gve_slice/reports $(ROUTE_BAD)/$(1)/gve_slice/logs
+	@ln -s $(abspath $(ROUTE_BAD_DB)) $(ROUTE_BAD)/$(1)/gve_slice/global_route.odb
+	@ln -s $(abspath $(ROUTE_BAD_DB)) $(ROUTE_BAD)/$(1)/gve_slice/detail_route.odb
+	@cp $(ROUTE_CASES)/$(2) $(ROUTE_BAD)/$(1)/gve_slice/logs/global_route.log
+	@$(if $(filter-out none,$(3)),cp $(ROUTE_CASES)/$(3) $(ROUTE_BAD)/$(1)/gve_slice/reports/congestion.rpt,true)
+	@$(if $(filter empty,$(4)),: > $(ROUTE_BAD)/$(1)/gve_slice/reports/route_drc.rpt,$(if $(filter-out none,$(4)),cp $(ROUTE_CASES)/$(4) $(ROUTE_BAD)/$(1)/gve_slice/reports/route_drc.rpt,true))
+endef
+
+define route_run
+ROUTE_ROOT=$(ROUTE_BAD)/$(1) ROUTE_LEVELS=gve_slice $(OPENROAD) -exit -no_init scripts/route_report.tcl > $(ROUTE_BAD)/$(1).log 2>&1
+endef
+
+# Each spoiled folder must fail the report with its own message
+define route_case
+	$(call route_tree,$(1),$(2),$(3),$(4))
+	@echo "route-report-bad: $(1)"
+	@if $(call route_run,$(1)); then cat $(ROUTE_BAD)/$(1).log; echo "route-report-bad: $(1) passed the report"; exit 1; fi
+	@grep -E '$(5)' $(ROUTE_BAD)/$(1).log || { cat $(ROUTE_BAD)/$(1).log; echo "route-report-bad: $(1) failed without '$(5)'"; exit 1; }
+
+endef
+
+route-report-bad:
+	@test -f $(ROUTE_BAD_DB) || { echo "route-report-bad: $(ROUTE_BAD_DB) is missing"; exit 1; }
+	$(call route_tree,clean,global_route_clean.log,none,empty)
+	@echo "route-report-bad: clean"
+	@$(call route_run,clean) || { cat $(ROUTE_BAD)/clean.log; echo "route-report-bad: the clean case fails"; exit 1; }
+	$(call route_case,channel,global_route_overflow.log,congestion_channel.rpt,empty,^route_report: FAIL gve_slice overflow in macro channels: 1 of 8 overflowing gcells)
+	$(call route_case,macro_pin,global_route_clean.log,none,drc_macro_pin.rpt,^route_report: FAIL gve_slice DRC violations at macro pins: 1 of 2 violations)
+	$(call route_case,unparsed,global_route_clean.log,none,drc_unparsed.rpt,^route_report: FAIL gve_slice DRC violations at macro pins: not measured$(comma) .*route_drc.rpt line 3 not understood)
+	$(call route_case,missing,global_route_clean.log,none,none,^route_report: FAIL gve_slice DRC violations at macro pins: not measured$(comma) .*route_drc.rpt is missing)
+	$(call route_case,stale,global_route_clean.log,congestion_channel.rpt,empty,^route_report: FAIL gve_slice overflow in macro channels: not measured$(comma) the report disagrees with the log)
+	@echo "route-report-bad: every spoiled input failed with its message"
+
+# Clock tree report, from the routed databases or else the clock tree stage's
+CLOCK_OUT ?= build/reports/clock
+CLOCK_SLICE_DB ?= $(firstword $(wildcard build/gve_slice/final.odb build/gve_slice/detail_route.odb build/gve_slice/cts.odb))
+CLOCK_TOP_DB ?= $(firstword $(wildcard build/gve_top/final.odb build/gve_top/detail_route.odb build/gve_top/cts.odb))
+CLOCK_CASES := tests/cases/clock_report
+CLOCK_BAD := build/reports/clock-bad
+
+define clock_session
+	CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_DB=$(3) CLOCK_OUT=$(CLOCK_OUT) NUM_THREADS=$(REPORT_THREADS) \
+	    $(OPENROAD) -exit -no_init -threads $(REPORT_THREADS) scripts/clock_report.tcl 2>&1 | tee $(CLOCK_OUT)/$(1)_$(2).log
+
+endef
+
+.PHONY: clock-report clock-report-bad
+clock-report:
+	@mkdir -p $(CLOCK_OUT)
+	$(foreach corner,SS FF,$(call clock_session,gve_slice,$(corner),$(CLOCK_SLICE_DB)))
+	$(foreach corner,SS FF,$(call clock_session,gve_top,$(corner),$(CLOCK_TOP_DB)))
+	CLOCK_LEVEL=summary CLOCK_OUT=$(CLOCK_OUT) $(OPENROAD) -exit -no_init scripts/clock_report.tcl 2>&1 | tee $(CLOCK_OUT)/summary.log
+
+# Each missing or spoiled input must stop the report with its own message
+define clock_case
+	@echo "clock-report-bad: $(1)"
+	@if $(2) CLOCK_OUT=$(CLOCK_BAD)/$(1) $(OPENROAD) -exit -no_init scripts/clock_report.tcl > $(CLOCK_BAD)/$(1).log 2>&1; then \
+	    cat $(CLOCK_BAD)/$(1).log; echo "clock-report-bad: $(1) passed the report"; exit 1; fi
+	@grep -E '$(3)' $(CLOCK_BAD)/$(1).log || { cat $(CLOCK_BAD)/$(1).log; echo "clock-report-bad: $(1) failed without '$(3)'"; exit 1; }
+
+endef
+
+clock-report-bad:
+	@mkdir -p $(CLOCK_BAD)
+	@test -f build/gve_top/detail_place.odb || { echo "clock-report-bad: build/gve_top/detail_place.odb is missing"; exit 1; }
+	$(call clock_case,no_database,CLOCK_LEVEL=gve_slice CLOCK_CORNER=SS CLOCK_DB=$(CLOCK_BAD)/absent.odb,^clock_report: FAIL gve_slice SS: $(CLOCK_BAD)/absent.odb is missing)
+	$(call clock_case,no_sdc,CLOCK_LEVEL=gve_top CLOCK_CORNER=FF CLOCK_DB=build/gve_top/detail_place.odb CLOCK_SDC=$(CLOCK_BAD)/absent.sdc,^clock_report: FAIL gve_top FF: $(CLOCK_BAD)/absent.sdc is missing)
+	$(call clock_case,unparsed,CLOCK_LEVEL=gve_top CLOCK_CORNER=SS CLOCK_DB=build/gve_top/detail_place.odb CLOCK_SLICE_REPORT=$(CLOCK_CASES)/gve_slice_SS_unparsed.rpt,^clock_report: FAIL gve_top SS: $(CLOCK_CASES)/gve_slice_SS_unparsed.rpt line 10 not understood)
+	$(call clock_case,no_report,CLOCK_LEVEL=summary,^clock_report: FAIL $(CLOCK_BAD)/no_report/gve_slice_SS.rpt is missing)
+	@echo "clock-report-bad: every missing or spoiled input failed with its message"

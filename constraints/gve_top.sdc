@@ -92,9 +92,10 @@ set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[8]}]
 # Both resets are asserted asynchronously and enter a two-stage synchronizer, or in test mode the
 # logic directly. Each is bounded to one period of its own clock instead of timed against an edge,
 # and has no hold check, which has no meaning for an asynchronous assertion. The zero input delays
-# only give the ports a clock for the timer's checks.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$axi_outside 0 [get_ports rst_axi_n]
+# only give the ports a clock for the timer's checks. They take no reference register: with the
+# built tree its latency of about 750 ps would count into the bound, which ignores clock latency.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock axi_clk 0 [get_ports rst_axi_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency [expr {$core_period * $axi_divide}] -from [get_ports rst_axi_n]

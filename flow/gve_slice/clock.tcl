@@ -11,9 +11,10 @@ set detached [detach_macro_clocks $macros]
 
 # Build the tree
 # The tree builder takes each clock gate's subtree as an insertion delay and delays the ungated
-# registers to match it.
+# registers to match it. Its default wide-spacing rule on the root nets made the global router drop
+# the rule net by net and restart its congestion rounds each time, so the tree goes without it.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -sink_clustering_enable
+    -sink_clustering_enable -apply_ndr none
 attach_macro_clocks $detached
 
 # Reorder the chains by clock leaf
@@ -32,7 +33,7 @@ report_timing $report_file 10
 # Repair setup, then hold at both corners
 allow_repair_flavors
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 10 -setup_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin 5
 detailed_placement
 optimize_mirroring
 check_placement

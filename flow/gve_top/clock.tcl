@@ -14,7 +14,7 @@ set slice_pins [lmap item [detach_macro_clocks gve_slice] {lindex $item 0}]
 
 # Build the clk and axi_clk trees
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -sink_clustering_enable
+    -sink_clustering_enable -apply_ndr none
 attach_macro_clocks $detached
 
 # Reorder the chains by clock leaf
@@ -45,11 +45,16 @@ detailed_placement -max_displacement {100 100}
 estimate_parasitics -placement
 report_clock_tree $report_file
 report_timing $report_file 10
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report_file
 
 # Repair setup, then hold at both corners
 allow_repair_flavors
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin 10 -setup_margin 5
+# Hold repair may stop at its buffer limit with misses left. The stage goes on, and the misses stand in
+# the report and at sign-off.
+if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 5 -max_buffer_percent 30} message]} {
+    puts "clock: hold repair stopped: $message"
+}
 detailed_placement -max_displacement {100 100}
 optimize_mirroring
 check_placement

@@ -6,21 +6,14 @@ switch $stage {
         # The slice's south band, where the channel ports' registers and their hold buffers sit, keeps
         # some overflow after the router's rounds. It is routed on, with the overflow reported, and the
         # detailed router resolves what it can.
-        global_route -congestion_iterations 20 -allow_congestion \
+        global_route -congestion_iterations 10 -allow_congestion \
             -congestion_report_file build/$block/reports/congestion.rpt -verbose
-        estimate_parasitics -global_routing
-        report_timing $report_file 10
-
-        # Repair what the routes show, then route the changes
-        global_route -start_incremental
-        allow_repair_flavors
-        repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-        repair_timing -hold -hold_margin 10 -setup_margin 5
-        detailed_placement -max_displacement {100 100}
-        global_route -end_incremental -allow_congestion -congestion_report_file build/$block/reports/congestion.rpt
         estimate_parasitics -global_routing
         report_stage $report_file
         report_timing $report_file 10
+
+        # Repair after global routing is left out: with the slice's overflow its first round took over
+        # ten minutes without a step, from -253 ps. The routed layout's misses go to sign-off.
     }
     detail_route {
         # Route on M2 and up

@@ -131,34 +131,43 @@ proc balance_trunks {starts latency} {
 }
 
 proc delay_register_tree {port starts target} {
-    set step 24.0
     set block [ord::get_db_block]
-    set mean [mean_register_arrival $port]
-    set count [expr {int(round(($target - $mean) / $step))}]
-    puts [format "clock: %s registers at %.1f ps, the blocks' registers at %.1f ps: %d delay buffers" \
-        $port $mean $target [expr {max($count, 0)}]]
-    if {$count <= 0} {
-        return
-    }
-
-    # Move the tree's root loads behind the chain
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set source [[$block findBTerm $port] getNet]
     set trunk_inputs [lmap first [dict values $starts] {$first findITerm A}]
-    set loads {}
-    foreach iterm [$source getITerms] {
-        if {[$iterm isInputSignal] && $iterm ni $trunk_inputs} {
-            lappend loads $iterm
+
+    # Add buffers in rounds, since a buffer's delay in the chain is only estimated beforehand
+    set step 24.0
+    set added 0
+    for {set round 0} {$round < 4} {incr round} {
+        set mean [mean_register_arrival $port]
+        set count [expr {int(round(($target - $mean) / $step))}]
+        puts [format "clock: %s registers at %.1f ps, the blocks' registers at %.1f ps: %d delay buffers more" \
+            $port $mean $target [expr {max($count, 0)}]]
+        if {$count <= 0} {
+            break
+        }
+
+        # Move the tree's root loads behind the chain
+        set loads {}
+        foreach iterm [$source getITerms] {
+            if {[$iterm isInputSignal] && $iterm ni $trunk_inputs} {
+                lappend loads $iterm
+            }
+        }
+        lassign [inst_center [[lindex $loads 0] getInst]] x y
+        set net [insert_chain ${port}_delay_$round $count $source [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr added $count
+        estimate_parasitics -placement
+        if {$round == 0} {
+            set step [expr {max(8.0, ([mean_register_arrival $port] - $mean) / $count)}]
         }
     }
-    set dbu [expr {double([$block getDbUnitsPerMicron])}]
-    lassign [inst_center [[lindex $loads 0] getInst]] x y
-    set net [insert_chain tree_delay $count $source [expr {$x / $dbu}] [expr {$y / $dbu}]]
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    estimate_parasitics -placement
-    puts [format "clock: %s registers now at %.1f ps" $port [mean_register_arrival $port]]
+    puts [format "clock: %s registers now at %.1f ps after %d delay buffers" $port [mean_register_arrival $port] $added]
 }
 
 # The midpoint of a timing view's clock tree latency
