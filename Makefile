@@ -115,8 +115,8 @@ $(eval $(call stage_rules,gve_slice,cts,gve_slice/clock,build/gve_slice/stitch.o
 build/gve_slice/scan/chains.txt: build/gve_slice/cts.odb
 	@test -f $@
 $(eval $(call stage_rules,gve_slice,global_route,lib/route,build/gve_slice/cts.odb))
-$(eval $(call stage_rules,gve_slice,detail_route,lib/route,build/gve_slice/global_route.odb))
-$(eval $(call stage_rules,gve_slice,final,lib/route,build/gve_slice/detail_route.odb))
+$(eval $(call stage_rules,gve_slice,detail_route,lib/detail_route,build/gve_slice/global_route.odb))
+$(eval $(call stage_rules,gve_slice,final,lib/final,build/gve_slice/detail_route.odb))
 $(eval $(call gds_rules,gve_slice,$(SLICE_CELL_LEFS),$(CELL_GDS)))
 # The top is built on views of the slice after its clock tree, with placement parasitics, so that it
 # can start while the slice routes

@@ -39,8 +39,11 @@ set trunks [build_block_trunks $slice_pins clk $channel_y 80.0]
 detailed_placement -max_displacement {100 100}
 set slice_latency [liberty_clock_latency [lindex [dict get $block_libs SS] 0]]
 set target [balance_trunks $trunks $slice_latency]
-delay_register_tree clk $trunks $target
-delay_register_tree axi_clk {} $target
+delay_register_tree clk $target
+delay_register_tree axi_clk $target
+foreach pin $slice_pins {
+    puts [format "clock: %s/clk at %.1f ps" [[$pin getInst] getName] [pin_arrival $pin]]
+}
 detailed_placement -max_displacement {100 100}
 estimate_parasitics -placement
 report_clock_tree $report_file

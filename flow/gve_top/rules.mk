@@ -33,8 +33,8 @@ $(foreach stage,$(filter-out cts,$(TREE_STAGES)),$(eval gve_top_$(stage)_TREE :=
 $(eval $(call stage_rules,gve_top,stitch,gve_top/scan,build/gve_top/detail_place.odb,$(gve_top_VIEWS) build/gve_slice/scan/chains.txt))
 $(eval $(call stage_rules,gve_top,cts,gve_top/clock,build/gve_top/stitch.odb,$(gve_top_VIEWS) flow/lib/clock.tcl flow/lib/trunks.tcl))
 $(eval $(call stage_rules,gve_top,global_route,lib/route,build/gve_top/cts.odb,$(gve_top_VIEWS)))
-$(eval $(call stage_rules,gve_top,detail_route,lib/route,build/gve_top/global_route.odb,$(gve_top_VIEWS)))
-$(eval $(call stage_rules,gve_top,final,lib/route,build/gve_top/detail_route.odb,$(gve_top_VIEWS)))
+$(eval $(call stage_rules,gve_top,detail_route,lib/detail_route,build/gve_top/global_route.odb,$(gve_top_VIEWS)))
+$(eval $(call stage_rules,gve_top,final,lib/final,build/gve_top/detail_route.odb,$(gve_top_VIEWS)))
 TOP_LEFS := $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x128.lef $(GVE_SLICE_VIEWS)/gve_slice.lef
 $(eval $(call gds_rules,gve_top,$(TOP_LEFS),$(CELL_GDS) build/gve_slice/final.gds))
 build/gve_top/final.gds: build/gve_slice/final.gds

@@ -7,8 +7,9 @@
 #   balance_trunks PINS LATENCY                      pad each chain at its start until every pin's arrival at SS,
 #                                                    plus the block's own LATENCY, lies within a buffer's delay
 #                                                    of the latest; returns that mean register arrival
-#   delay_register_tree PORT TRUNKS TARGET           put delay buffers between PORT and the tree's root buffers,
-#                                                    so that the registers' mean arrival meets TARGET
+#   delay_register_tree PORT TARGET                  put delay buffers between PORT and the tree's root buffers,
+#                                                    the trunks and their padding left aside, so that the
+#                                                    registers' mean arrival meets TARGET
 #   mean_register_arrival CLOCK                      the mean arrival at SS of the flops that CLOCK reaches
 
 set trunk_buffer BUFx12f_ASAP7_75t_R
@@ -130,11 +131,10 @@ proc balance_trunks {starts latency} {
     return [expr {$sum / [dict size $starts] + $latency}]
 }
 
-proc delay_register_tree {port starts target} {
+proc delay_register_tree {port target} {
     set block [ord::get_db_block]
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set source [[$block findBTerm $port] getNet]
-    set trunk_inputs [lmap first [dict values $starts] {$first findITerm A}]
 
     # Add buffers in rounds, since a buffer's delay in the chain is only estimated beforehand
     set step 24.0
@@ -151,7 +151,7 @@ proc delay_register_tree {port starts target} {
         # Move the tree's root loads behind the chain
         set loads {}
         foreach iterm [$source getITerms] {
-            if {[$iterm isInputSignal] && $iterm ni $trunk_inputs} {
+            if {[$iterm isInputSignal] && ![string match trunk_* [[$iterm getInst] getName]]} {
                 lappend loads $iterm
             }
         }
