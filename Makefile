@@ -93,9 +93,9 @@ endef
 # GDS, streamed from the final DEF with the cell layouts
 define gds_rules
 build/$(1)/final.gds: build/$(1)/final.odb scripts/stream_gds.py
-	$(PYTHON) scripts/stream_gds.py build/$(1)/final.def $$@.partial $(1) $$(subst $$(space),$$(comma),$(strip $(2))) \
-	    $$(subst $$(space),$$(comma),$(strip $(3))) 2>&1 | tee build/$(1)/logs/gds.log
-	mv $$@.partial $$@
+	$(PYTHON) scripts/stream_gds.py build/$(1)/final.def build/$(1)/final.partial.gds $(1) \
+	    $$(subst $$(space),$$(comma),$(strip $(2))) $$(subst $$(space),$$(comma),$(strip $(3))) 2>&1 | tee build/$(1)/logs/gds.log
+	mv build/$(1)/final.partial.gds $$@
 endef
 
 # gve_slice
