@@ -21,7 +21,20 @@ bench-01         22904a8     both       RTL bench      \-        \-        \-   
 mutants-01       22904a8     both       mutants        \-        \-        \-    \-        \-   23 and 22 of 30
 bench-02         64c381f     both       RTL bench      \-        \-        \-    \-        \-   7.82 beats per cycle
 mutants-02       64c381f     both       mutants        \-        \-        \-    \-        \-   28 and 27 of 30
+slice-cts-01     3e9492e *   gve_slice  clock tree     +0.5      0         +7.5  \-        \-   49,607, 56.7%
+slice-cts-03     498090b     gve_slice  clock tree     -1.3 [1]  0         +2.0  \-        \-   46,139, 55.3%
+slice-route-01   a118e7a     gve_slice  detail route   -253 [2]  -61,849   -67   8,334     15,528  46,139, 55.3%
+top-route-01     94d4e66 *   gve_top    detail route   -66 [3]   -476      -57   190       \-   39,156, 62.1% [4]
 ===============  ==========  =========  =============  ========  ========  ====  ========  ===  ====================
+
+From ``slice-cts-01`` on, slack and hold are with the built tree and placement
+parasitics, at SS and FF with a 5 ps margin in repair; [1] after repair at the
+tree stage (+0.2 ps in the stage's last report); [2] at global routing, with
+the router's parasitics and its overflow, before any repair; [3] at the tree
+stage, after repair. The routed figures of each level are sign-off's, in its
+run record. [4] The top's core with the slices and SRAMs counted; the west
+leg's own figure is in ``top-place-01``. Its detailed route was stopped after
+three of five rounds (2,269 violations left), at the end of the pass.
 
 A star marks RTL of that commit run with flow scripts from before they were
 committed.
@@ -40,6 +53,12 @@ The records in this folder, by title:
 - Bench, throughput and the first mutant runs: the bench, the V-tile layout
   change and the mutant bench.
 - Bench, second pass: the mutant survivors and the rate checks.
+- Slice clock tree: the tree variants, SRAM clocks, merged gates and chains by
+  clock leaf.
+- Slice routing, first pass: the south band's overflow and the detailed route.
+- Top clock trees and routing, first pass: slice trunks, root delays and the
+  channel ports.
+- Sign-off, first pass: every check of both levels and its figure.
 
 The pictures in ``runs/pictures`` are drawn by ``make pictures`` from the
 placed databases (``scripts/layout_boxes.tcl`` and

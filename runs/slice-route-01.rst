@@ -49,7 +49,7 @@ round  violations
 1      16,505
 2      16,776
 3      15,769
-4      {{DRT4}}
+4      15,528
 =====  ==========
 
 The router does not converge in the band: the count barely moves after the

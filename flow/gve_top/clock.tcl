@@ -50,6 +50,22 @@ report_clock_tree $report_file
 report_timing $report_file 10
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report_file
 
+# Keep the channel ports abutted
+# Each channel port sits on its slice pin and joins it without a wire. A hold buffer on such a net
+# was placed north of the slice and pulled 4,300 nets across the slices on M7 (687,069 overflows at
+# global routing), so these nets take no repair; their misses stand at sign-off.
+set abutted {}
+foreach inst [insts_of gve_slice u_slice*] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]] == 1 && [string match pc* [[lindex [$net getBTerms] 0] getName]]} {
+            lappend abutted [$net getName]
+        }
+    }
+}
+set_dont_touch [get_nets $abutted]
+puts "clock: [llength $abutted] channel port nets kept without repair"
+
 # Repair setup, then hold at both corners
 allow_repair_flavors
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
