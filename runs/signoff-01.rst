@@ -30,7 +30,7 @@ check            result  figure
 ``placement``    PASS    \-
 ``macros``       PASS    \-
 ``grid``         PASS    \-
-``routing``      FAIL    15,528 router markers
+``routing``      FAIL    30 of 34 rule items  
 ``antenna``      N/A     \-
 ``power``        PASS    95.1 mW
 ``ir``           FAIL    1.19% VDD, 1.40% VSS

@@ -17,10 +17,12 @@ The picture is the top after detailed placement (run `top-place-01`): slices in
 light blue, SRAMs in orange, standard cells in dark blue, the notch in dark
 grey and the bus channel in light grey.
 
-**Status: revision A, first full pass to GDS at both levels. Not signed off.**
-Both levels have scan chains, clock trees, routing, fill and GDS, and both
-have had a full `signoff run`. Every miss is listed in `signoff/pending` with
-its figure and in the table below. The RTL is frozen (section RTL freeze).
+**Status: revision A, first pass through routing. Not signed off.** The slice
+has scan chains, a clock tree, routing, fill and GDS, and a full `signoff run`
+(SIGNOFF FAIL), with every miss listed in `signoff/pending` with its figure.
+The top has its chains and clock trees and is globally routed; its detailed
+routing did not finish in this pass, so it has no GDS and no sign-off run. The
+RTL is frozen (section RTL freeze).
 
 ## Targets and results
 
