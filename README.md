@@ -111,8 +111,8 @@ it a spoiled input from `tests/cases/` and requires it to fail.
 `build/` holds every generated file and is never committed; make it a link to
 a folder of your own to keep results between checkouts. A stage reruns only
 when the content of its inputs changes, including the thread count.
-`NUM_THREADS` (default 8) pins the threads of every tool; the runs in `runs/`
-used 8.
+`NUM_THREADS` (default 8) pins the threads of every tool; the runs of the
+first pass to GDS used 8, the placement runs before it 4.
 
 ## Repository
 
