@@ -93,3 +93,11 @@ finds 661 of 1,655 overflowing gcells in macro channels and 3,392 of the
 slice's registers 416.5 ps of mean insertion at SS with 137.0 ps of spread.
 Flat timing and the target check need the top's final netlist and its
 sign-off run, and were not run.
+
+The top's chains were shifted too, on the netlist of its global-routing
+database with the slice's global-routing netlist (not final netlists): all
+nine chains (eight of 4,842 or 4,843 flops through the slices, one of 330 on
+``axi_clk``, 39,069 flops in all) shifted with no mismatch and every flop's
+state in its listed place. The four-state simulation passed on the same
+netlists. ``make scan-sim-top`` and ``make xcheck-final`` wait for the top's
+final netlist.

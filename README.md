@@ -55,7 +55,7 @@ the top's figures rest on the slice's timing view from after its clock tree
 | DRC and LVS, slice | clean | DRC: 13 rules broken on the 39 windows checked; LVS: 37 shorts; all in the south band | signoff-01 | open |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL, 18 checks passed (equiv, rtl, crossings, bench, coverage, mutants, power, timing constraints among them), 9 failed, all listed in `signoff/pending` | signoff-01 | open |
 | sign-off, top | SIGNOFF PASS | not run: the top did not reach GDS in this pass | | open |
-| scan shift through every chain | every chain shifts | both slice chains (3,966 flops each) shift 4,030 bits with no mismatch; the top's chains not run, as the top has no final netlist | this commit | met for the slice; open at the top |
+| scan shift through every chain | every chain shifts | both slice chains (3,966 flops each) shift 4,030 bits with no mismatch on the final netlist; the top's nine chains (39,069 flops) shift with no mismatch on its global-routing netlist | this commit | met for the slice; the top's final netlist not run |
 | four-state simulation | no control output unknown after reset | 262 cycles with no control output unknown, on the RTL and on the synthesized netlists; the final netlists not run | this commit | met on RTL and synthesis |
 | outline | about 478 x 222 um | 534.006 x 258.930 um | top-place-01 | larger: the slice is 123.9 x 148.2 um |
 
