@@ -50,3 +50,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; the RTL carries the scan ports with outputs tied low"
+
+# Unread interface inputs
+# The slice keeps the full port list of the channel interface, so that all four placements share one
+# abstract and the revision B change needs no new pins.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer or test logic of its own: its reset arrives synchronized from the top, whose synchronizers take test_mode"
+
+[[allow]]
+what = "unread_input"
+names = ["tile_mode"]
+reason = "K and V tiles use one bank layout in the slice, so the mode only matters to the top's split and tree"
+
+[[allow]]
+what = "unread_input"
+names = ["tile_rows[3]", "tile_rows[4]", "tile_rows[5]", "tile_rows[6]", "tile_rows[7]", "tile_rows[8]", "tile_rows[9]", "tile_rows[10]"]
+reason = "revision A stores only the row count's low three bits with each descriptor, for the last-group lane mask of revision B; the group count carries the rest"
