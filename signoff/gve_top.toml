@@ -86,7 +86,46 @@ name = "shift"
 sdc = ["constraints/gve_top_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis; the RTL carries the scan ports with outputs tied low"
+reason = "scan flops are swapped in and stitched after synthesis; the RTL carries the scan ports with outputs tied low. The slices' scan inputs are joined into the top's chains after synthesis and read only while scan_en is 1, so they are held in the functional comparison"
+
+# Unread inputs and constant outputs of the register interface
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "addresses are byte addresses of 32-bit registers, and the interface ignores bits 1 and 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[14]", "axi_wdata[15]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "no writable register field lies in these bits"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_rdata[29]", "axi_rdata[31]"]
+reason = "no register field lies in these bits, and the ID value has 0 in both, so they always read 0"
+
+# Reset synchronizers
+# In func the raw resets reach only the synchronizers' first stages. In shift, test_mode bypasses the
+# synchronizers, so the raw resets reach every register that they clear.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clkrst.u_core_reset.stage1_n"]
+modes = ["func"]
+reason = "core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_axi_n"]
+to = ["u_clkrst.u_axi_reset.stage1_n"]
+modes = ["func"]
+reason = "register interface reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_axi_n", "rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in scan test; the tester holds both resets inactive while the chains shift"
