@@ -359,8 +359,19 @@ module gve_slice #(
         end
     end
 
+    // Arm the checks once the reset has been seen. The guard has a declared
+    // start value, so that a random start cannot arm the checks before the
+    // reset acts. Synthesis removes it along with the checks.
+    reg checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && checks_armed) begin
             assert (lag < 8'd128);
         end
     end

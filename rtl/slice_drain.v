@@ -211,19 +211,30 @@ module slice_drain (
         end
     end
 
+    // Arm the checks once the reset has been seen. The guard has a declared
+    // start value, so that a random start cannot arm the checks before the
+    // reset acts. Synthesis removes it along with the checks.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!local_rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // check that both PCs finish the same group
     always @(posedge clk) begin
-        if (local_rst_n && combine) begin
+        if (local_rst_n && checks_armed && combine) begin
             assert (tag0 == tag1);
         end
     end
 
     // spend only credits that were returned, and never overfill a FIFO
     always @(posedge clk) begin
-        if (local_rst_n && res_valid) begin
+        if (local_rst_n && checks_armed && res_valid) begin
             assert (credit_limit != results_sent);
         end
-        if (local_rst_n) begin
+        if (local_rst_n && checks_armed) begin
             assert (fifo0_count <= ENTRIES && fifo1_count <= ENTRIES);
         end
     end

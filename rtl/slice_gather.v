@@ -107,9 +107,20 @@ module slice_gather (
         beat_tile_last <= next_tag[0];
     end
 
+    // Arm the checks once the reset has been seen. The guard has a declared
+    // start value, so that a random start cannot arm the checks before the
+    // reset acts. Synthesis removes it along with the checks.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!local_rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // check that no read issues into a full FIFO
     always @(posedge clk) begin
-        if (local_rst_n) begin
+        if (local_rst_n && checks_armed) begin
             assert (!(tag_push && count == DEPTH && !beat_valid));
         end
     end

@@ -1026,9 +1026,20 @@ module slice_sched #(
     assign tag_last      = head_last;
     assign tag_tile_last = head[3];
 
+    // Arm the checks once the reset has been seen. The guard has a declared
+    // start value, so that a random start cannot arm the checks before the
+    // reset acts. Synthesis removes it along with the checks.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!local_rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // check that a bank never has two MACs requested at once
     always @(posedge clk) begin
-        if (local_rst_n) begin
+        if (local_rst_n && checks_armed) begin
             assert ((request_now & mac_request) == 16'd0);
         end
     end
