@@ -111,7 +111,7 @@ $(eval $(call stage_rules,gve_slice,global_place,gve_slice/place,build/gve_slice
 $(eval $(call stage_rules,gve_slice,repair,gve_slice/place,build/gve_slice/global_place.odb))
 $(eval $(call stage_rules,gve_slice,detail_place,gve_slice/place,build/gve_slice/repair.odb))
 $(eval $(call stage_rules,gve_slice,stitch,gve_slice/scan,build/gve_slice/detail_place.odb))
-$(eval $(call stage_rules,gve_slice,cts,gve_slice/clock,build/gve_slice/stitch.odb,flow/lib/clock.tcl))
+$(eval $(call stage_rules,gve_slice,cts,gve_slice/clock,build/gve_slice/stitch.odb,flow/lib/clock.tcl flow/lib/trunks.tcl))
 build/gve_slice/scan/chains.txt: build/gve_slice/cts.odb
 	@test -f $@
 $(eval $(call stage_rules,gve_slice,global_route,lib/route,build/gve_slice/cts.odb))

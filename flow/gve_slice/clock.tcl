@@ -1,6 +1,7 @@
 # gve_slice clock tree
 
 source flow/lib/clock.tcl
+source flow/lib/trunks.tcl
 
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
@@ -23,8 +24,13 @@ attach_macro_clocks $detached
 restitch_by_clock build/$block/scan/stitched.txt build/$block/scan/chains.txt
 detailed_placement
 
-# Read the port budgets again against the built tree
+# Pad the early port registers
+# A margin of 30 ps against sign-off's 47 leaves room for routing.
 set ::clock_tree_built 1
+align_port_registers clk 30.0
+detailed_placement
+
+# Read the port budgets again against the built tree
 read_constraints $::env(SDC)
 estimate_parasitics -placement
 report_clock_tree $report_file

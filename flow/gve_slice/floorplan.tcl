@@ -53,7 +53,8 @@ set accumulator_width [expr {[$accumulator_master getWidth] / double($dbu)}]
 set accumulator_height [expr {[$accumulator_master getHeight] / double($dbu)}]
 
 # Size the port register band
-# The channel port registers and port buffers sit in a band along the south edge, filled to 60%.
+# The channel port registers and port buffers sit in a band along the south edge. Filled to 60%, the
+# band and the macro rows above it left 8,334 global-route overflows on M3 and M5, so it is filled to 40%.
 set channel_ports {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {[string match pc* [$bterm getName]]} {
@@ -67,32 +68,29 @@ foreach inst $band_cells {
     set band_area [expr {$band_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set row_height 0.27
-set band_height [expr {ceil($band_area / 0.6 / $core_width / $row_height) * $row_height}]
+set band_height [expr {ceil($band_area / $band_fill / $core_width / $row_height) * $row_height}]
 puts "floorplan: [llength $band_cells] port cells, [format %.1f $band_area] um2, band [format %.2f $band_height] um"
 
-# Place the accumulator columns
-# Each PC's four macros stand in a column of two facing pairs, MY to the west and R0 to the east, against
-# its own side of the core: lanes 0 to 3 below and 4 to 7 above. One channel between the pin edges holds
-# the accumulate logic of all eight lanes. The middle of the slice stays free of macros, because the
-# write data, commands and completions cross the macro rows north to south, and over the macros only
-# M5 runs north-south.
-set column_width [expr {2 * $accumulator_width + $accumulator_channel}]
-set accumulator_y [snap [expr {$core_y0 + $band_height + $macro_halo}] 2.16]
+# Place the accumulator stacks
+# Each PC's four macros stand in one stack against its own side of the core, lanes 0 and 1 at the
+# bottom, with their pin edges facing the middle. The accumulate logic of each macro then lies in open
+# rows beside its pins, and the band's read data rises beside the stack rather than under it.
+set stack_y [snap_up [expr {$core_y0 + $band_height + $macro_halo + $accumulator_gap}] 2.16]
 foreach pc {0 1} {
     if {$pc == 0} {
         set x $core_x0
+        set orientation MY
     } else {
-        set x [snap [expr {$core_x1 - $column_width}] 0.054]
+        set x [snap [expr {$core_x1 - $accumulator_width}] 0.054]
+        set orientation R0
     }
-    set y $accumulator_y
-    foreach {west east} [dict get $accumulators $pc] {
-        place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
-        place_macro -macro_name [$east getName] -location [list [expr {$x + $accumulator_width + $accumulator_channel}] $y] \
-            -orientation R0
+    set y $stack_y
+    foreach macro [dict get $accumulators $pc] {
+        place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation
         set y [snap_up [expr {$y + $accumulator_height + 2 * $macro_halo}] 2.16]
     }
 }
-puts "floorplan: accumulator columns [format %.2f $column_width] um wide from y [format %.2f $accumulator_y]"
+puts "floorplan: accumulator stacks from y [format %.2f $stack_y] to [format %.2f [expr {$y - 2 * $macro_halo}]]"
 
 # Place the staging SRAM against the core's north edge, just east of the north pins, pins facing west
 set staging_master [[lindex $staging 0] getMaster]
@@ -115,9 +113,9 @@ foreach inst [insts_of fake*] {
 make_fence port_band $band_cells [list $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $band_height}]]
 
 # Place the channel pins
-# PC0 takes the west half of the south edge and PC1 the east half. Read data lies under each PC's
-# accumulator column at its outer end, write data and the command towards the middle, under the path
-# from the staging SRAM.
+# PC0 takes the west half of the south edge and PC1 the east half. Read data lies at the outer end,
+# below its accumulator stack, and write data and the command towards the middle, under the path from
+# the staging SRAM.
 foreach pc {0 1} {
     set pins [concat [bus_bits pc${pc}_rdata 256] pc${pc}_rdata_valid [bus_bits pc${pc}_wdata 256] \
         [bus_bits pc${pc}_cmd 28] pc${pc}_cmd_valid pc${pc}_cmd_ready]

@@ -11,7 +11,8 @@ set clock_period 943
 # Floorplan
 set accumulator_macros {0 *u_accum0/* 1 *u_accum1/*}
 set macro_halo 1.0
-set accumulator_channel 14.0
+set accumulator_gap 4.32
+set band_fill 0.40
 set north_pin_span 46.08
 set scan_exempt {}
 

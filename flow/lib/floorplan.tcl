@@ -7,7 +7,7 @@
 #   place_pin_row PINS SIDE FROM TO LAYER   PINS in the given order along SIDE (north, south, east, west),
 #                                       spread evenly over the tracks between FROM and TO
 #   port_cells PORTS                    the flops that capture or drive PORTS, with the buffers and
-#                                       inverters between
+#                                       inverters between (net_driver comes from scan.tcl)
 #   mark_unplaced                       status UNPLACED on cells still without one, which check_placement
 #                                       would otherwise take as placed at the origin
 #   bus_bits NAME WIDTH                 NAME[0] to NAME[WIDTH-1]
@@ -89,15 +89,6 @@ proc is_passthrough {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
 # Inputs are followed forward to flop D pins, outputs back to the driving flop
 proc port_cells {ports} {
     set block [ord::get_db_block]
@@ -128,7 +119,7 @@ proc port_cells {ports} {
         } else {
             for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
                 set driver [net_driver $net]
-                if {$driver eq "NULL"} {
+                if {$driver eq ""} {
                     break
                 }
                 set inst [$driver getInst]

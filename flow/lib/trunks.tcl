@@ -11,8 +11,11 @@
 #                                                    the trunks and their padding left aside, so that the
 #                                                    registers' mean arrival meets TARGET
 #   mean_register_arrival CLOCK                      the mean arrival at SS of the flops that CLOCK reaches
+#   align_port_registers CLOCK WINDOW                delay the clock pins of port registers that come more than
+#                                                    WINDOW ps before the mean register arrival at SS
 
 set trunk_buffer BUFx12f_ASAP7_75t_R
+set port_align_buffer BUFx4_ASAP7_75t_R
 
 proc place_at {inst x y} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -20,9 +23,9 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
-proc insert_chain {name count input x y} {
+proc insert_chain {name count input x y {buffer ""}} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $::trunk_buffer]
+    set master [[ord::get_db] findMaster [expr {$buffer eq "" ? $::trunk_buffer : $buffer}]]
     set net $input
     for {set index 0} {$index < $count} {incr index} {
         set buffer [odb::dbInst_create $block $master ${name}_$index]
@@ -184,4 +187,92 @@ proc liberty_clock_latency {file} {
         lappend values $value
     }
     return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Bring early port registers to the mean
+# Sign-off holds the registers on port paths to within 5% of the period of the mean register arrival
+# at every corner. The tree builder leaves a few of them on short branches, so each port register that
+# is clocked earlier than the mean by more than WINDOW at SS gets a delay chain ahead of its clock pin,
+# shared by the registers of one leaf that need the same length.
+proc align_port_registers {clock window} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match scan_* [$bterm getName]]} {
+            continue
+        }
+        lappend ports [$bterm getName]
+    }
+    set registers {}
+    foreach inst [port_cells $ports] {
+        if {[is_flop $inst] && [$inst findITerm CLK] ne "NULL"} {
+            lappend registers $inst
+        }
+    }
+
+    # Pad in rounds, since a chain's delay is only estimated beforehand
+    set_propagated_clock [all_clocks]
+    set step 16.0
+    set padded 0
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set mean [mean_clock_arrival $clock SS]
+        set groups {}
+        set lifted 0
+        foreach inst $registers {
+            set pin [$inst findITerm CLK]
+            set early [expr {$mean - [pin_arrival $pin]}]
+            if {$early > $window} {
+                set count [expr {max(1, int(round($early / $step)))}]
+                dict lappend groups [list [[$pin getNet] getName] $count] $pin
+            } elseif {-$early > $window} {
+                # Take a late register's clock from above its leaf buffer
+                set driver [[$pin getNet] getFirstOutput]
+                if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                    set parent [[[$driver getInst] findITerm A] getNet]
+                    $pin disconnect
+                    $pin connect $parent
+                    incr lifted
+                }
+            }
+        }
+        puts [format "clock: round %d, mean %.1f ps, %d leaf groups of port registers more than %.1f ps early, %d late ones lifted" \
+            $round $mean [dict size $groups] $window $lifted]
+        if {![dict size $groups] && !$lifted} {
+            break
+        }
+        set index 0
+        dict for {key pins} $groups {
+            lassign $key name count
+            lassign [inst_center [[lindex $pins 0] getInst]] x y
+            set net [insert_chain port_align_${round}_$index $count [$block findNet $name] \
+                [expr {$x / $dbu}] [expr {$y / $dbu}] $::port_align_buffer]
+            foreach pin $pins {
+                $pin disconnect
+                $pin connect $net
+                incr padded
+            }
+            incr index
+        }
+    }
+
+    # Report the spread
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival $clock SS]
+    set offsets {}
+    set late {}
+    foreach inst $registers {
+        set offset [expr {[pin_arrival [$inst findITerm CLK]] - $mean}]
+        lappend offsets $offset
+        if {$offset > $window} {
+            lappend late [format "%s %.1f" [$inst getName] $offset]
+        }
+    }
+    if {[llength $late]} {
+        puts "clock: [llength $late] port registers more than $window ps late: [lrange $late 0 9]"
+    }
+    puts [format "clock: %d port registers, %d clock pins padded, from %.1f to %.1f ps off the mean of %.1f ps" \
+        [llength $registers] $padded [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
 }
