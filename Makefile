@@ -99,7 +99,8 @@ build/$(1)/final.gds: build/$(1)/final.odb scripts/stream_gds.py
 endef
 
 # gve_slice
-gve_slice_RTL := rtl/gve_slice.v $(sort $(wildcard rtl/slice_*.v)) rtl/gve_rf_64x64.v rtl/gve_sram_64x256.v rtl/gve_clock_gate.v
+gve_slice_RTL := rtl/gve_slice.v $(sort $(wildcard rtl/slice_*.v)) rtl/gve_rf_64x64.v rtl/gve_sram_64x256.v rtl/gve_clock_gate.v \
+    rtl/gve_check_arm.v
 gve_slice_SDC := constraints/gve_slice.sdc
 gve_slice_SDC_FILES := constraints/gve_slice.sdc /opt/signoff/sdc.tcl
 $(foreach stage,$(TREE_STAGES),$(eval gve_slice_$(stage)_CORNERS := SS FF))

@@ -5,7 +5,8 @@
     "rtl/slice_*.v",
     "rtl/gve_rf_64x64.v",
     "rtl/gve_sram_64x256.v",
-    "rtl/gve_clock_gate.v"
+    "rtl/gve_clock_gate.v",
+    "rtl/gve_check_arm.v"
   ],
   "inc": [],
   "clocks": [

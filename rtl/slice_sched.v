@@ -1026,16 +1026,14 @@ module slice_sched #(
     assign tag_last      = head_last;
     assign tag_tile_last = head[3];
 
-    // Arm the checks once the reset has been seen. The guard has a declared
-    // start value, so that a random start cannot arm the checks before the
-    // reset acts. Synthesis removes it along with the checks.
-    reg checks_armed = 1'b0;
+    // arm the checks
+    wire checks_armed;
 
-    always @(posedge clk) begin
-        if (!local_rst_n) begin
-            checks_armed <= 1'b1;
-        end
-    end
+    gve_check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (local_rst_n),
+        .armed (checks_armed)
+    );
 
     // check that a bank never has two MACs requested at once
     always @(posedge clk) begin
