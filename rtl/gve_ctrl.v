@@ -324,9 +324,20 @@ module gve_ctrl (
         end
     end
 
+    // Arm the checks once the reset has been seen. The guard has a declared
+    // start value, so that a random start cannot arm the checks before the
+    // reset acts. Synthesis removes it along with the checks.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // check the bookkeeping limits
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(tile_done && axi_rst_n && (done_owed == 2'd3) && !done_sent));
             assert (!(take && !head_valid));
             assert (!(load_done && !context_load_issued[load_done_half]));

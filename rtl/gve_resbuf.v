@@ -226,9 +226,20 @@ module gve_resbuf (
         end
     end
 
+    // Arm the checks once the reset has been seen. The guard has a declared
+    // start value, so that a random start cannot arm the checks before the
+    // reset acts. Synthesis removes it along with the checks.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // check the write and drain bookkeeping
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(write0 && (!half_busy[0] || (writes_left0 == 8'd0))));
             assert (!(write1 && (!half_busy[1] || (writes_left1 == 8'd0))));
             assert (!(info_write && half_busy[info_half]));

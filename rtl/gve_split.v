@@ -227,9 +227,20 @@ module gve_split (
         spare1_data <= read_data;
     end
 
+    // Arm the checks once the reset has been seen. The guard has a declared
+    // start value, so that a random start cannot arm the checks before the
+    // reset acts. Synthesis removes it along with the checks.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // check that a beat never meets full spare registers
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(pending && !output_free && spare1_valid));
             assert (!(spare1_valid && !spare0_valid));
         end

@@ -48,6 +48,17 @@ module gve_tree (
     wire [23:0]   current_last;
     wire [3:0]    pop;
 
+    // Arm the checks once the reset has been seen. The guard has a declared
+    // start value, so that a random start cannot arm the checks before the
+    // reset acts. Synthesis removes it along with the checks.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     genvar c;
     genvar lane;
 
@@ -193,7 +204,7 @@ module gve_tree (
 
             // check that the credits keep a held group from being overwritten
             always @(posedge clk) begin
-                if (rst_n) begin
+                if (rst_n && checks_armed) begin
                     assert (!(res_valid[c] && input_valid && !input_leaves));
                 end
             end
@@ -362,7 +373,7 @@ module gve_tree (
     end
 
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (wait_count[0] <= 3'd3);
             assert (wait_count[1] <= 3'd3);
             assert (wait_count[2] <= 3'd3);
