@@ -157,8 +157,16 @@ module gve_resbuf (
 
     // result port with one spare entry
     wire output_free = ~vu_res_valid | vu_res_ready;
-    wire load_output = output_free & (spare_valid | pending);
+    wire output_offer = spare_valid | pending;
+    wire load_output = output_free & output_offer;
     wire load_spare = pending & ~(output_free & ~spare_valid);
+
+    // Open the data clock gates for every entry that could load, whatever
+    // vu_res_ready does. The gates sit early in the clock tree and leave their
+    // enables little time, so output_free only selects in the data path
+    // between the new entry and the held one. The spare may load an entry
+    // that goes straight out, and then stays invalid.
+    wire spare_offer = pending & (spare_valid | vu_res_valid);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -183,7 +191,7 @@ module gve_resbuf (
     end
 
     always @(posedge clk) begin
-        if (load_spare) begin
+        if (spare_offer) begin
             spare_last <= pending_last;
             spare_lanes <= pending_lanes;
         end
@@ -195,20 +203,25 @@ module gve_resbuf (
 
     gve_clock_gate u_output_gate (
         .clk       (clk),
-        .enable    (load_output),
+        .enable    (output_offer),
         .scan_en   (scan_en),
         .gated_clk (output_clk)
     );
 
     gve_clock_gate u_spare_gate (
         .clk       (clk),
-        .enable    (load_spare),
+        .enable    (spare_offer),
         .scan_en   (scan_en),
         .gated_clk (spare_clk)
     );
 
+    // Write the hold as gates, not as an enable. Synthesis turns a register
+    // enable into one more clock gate, which would put vu_res_ready back on
+    // a gate enable.
+    wire [255:0] output_next = spare_valid ? spare_data : read_data;
+
     always @(posedge output_clk) begin
-        vu_res_data <= spare_valid ? spare_data : read_data;
+        vu_res_data <= ({256{output_free}} & output_next) | ({256{~output_free}} & vu_res_data);
     end
 
     always @(posedge spare_clk) begin

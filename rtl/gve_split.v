@@ -149,7 +149,6 @@ module gve_split (
     // hold the beat until every chosen slice has taken it
     wire [3:0] still_waiting = seg_valid & ~seg_ready;
     wire       output_free = still_waiting == 4'd0;
-    wire       load_output = output_free & (spare0_valid | pending);
 
     // keep the waiting beats in order in the spare registers
     wire spare0_from_spare1 = output_free & spare1_valid;
@@ -189,6 +188,16 @@ module gve_split (
         end
     end
 
+    // Open each data clock gate for every beat that could load, whatever
+    // seg_ready does. The gates sit early in the clock tree and leave their
+    // enables little time, so output_free only selects in the data path
+    // between the new beat and the held one. A spare that loads a beat it
+    // does not keep stays invalid.
+    wire output_offer = spare0_valid | pending;
+    wire spare0_offer = spare1_valid | pending;
+    wire spare1_offer = pending & spare0_valid;
+    wire spare0_hold = spare0_valid & ~output_free;
+
     // beat data on gated clocks
     wire output_clk;
     wire spare0_clk;
@@ -196,31 +205,37 @@ module gve_split (
 
     gve_clock_gate u_output_gate (
         .clk       (clk),
-        .enable    (load_output),
+        .enable    (output_offer),
         .scan_en   (scan_en),
         .gated_clk (output_clk)
     );
 
     gve_clock_gate u_spare0_gate (
         .clk       (clk),
-        .enable    (spare0_load),
+        .enable    (spare0_offer),
         .scan_en   (scan_en),
         .gated_clk (spare0_clk)
     );
 
     gve_clock_gate u_spare1_gate (
         .clk       (clk),
-        .enable    (spare1_load),
+        .enable    (spare1_offer),
         .scan_en   (scan_en),
         .gated_clk (spare1_clk)
     );
 
+    // Write the holds as gates, not as enables. Synthesis turns a register
+    // enable into one more clock gate, which would put seg_ready back on a
+    // gate enable.
+    wire [127:0] output_next = spare0_valid ? spare0_data : read_data;
+    wire [127:0] spare0_next = spare1_valid ? spare1_data : read_data;
+
     always @(posedge output_clk) begin
-        seg_data <= spare0_valid ? spare0_data : read_data;
+        seg_data <= ({128{output_free}} & output_next) | ({128{~output_free}} & seg_data);
     end
 
     always @(posedge spare0_clk) begin
-        spare0_data <= spare0_from_spare1 ? spare1_data : read_data;
+        spare0_data <= ({128{~spare0_hold}} & spare0_next) | ({128{spare0_hold}} & spare0_data);
     end
 
     always @(posedge spare1_clk) begin
