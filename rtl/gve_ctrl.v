@@ -324,16 +324,14 @@ module gve_ctrl (
         end
     end
 
-    // Arm the checks once the reset has been seen. The guard has a declared
-    // start value, so that a random start cannot arm the checks before the
-    // reset acts. Synthesis removes it along with the checks.
-    reg checks_armed = 1'b0;
+    // arm the checks
+    wire checks_armed;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            checks_armed <= 1'b1;
-        end
-    end
+    gve_check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .armed (checks_armed)
+    );
 
     // check the bookkeeping limits
     always @(posedge clk) begin

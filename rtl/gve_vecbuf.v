@@ -114,16 +114,14 @@ module gve_vecbuf (
 
     assign read_data = read_half_last ? read_data1 : read_data0;
 
-    // Arm the checks once the reset has been seen. The guard has a declared
-    // start value, so that a random start cannot arm the checks before the
-    // reset acts. Synthesis removes it along with the checks.
-    reg checks_armed = 1'b0;
+    // arm the checks
+    wire checks_armed;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            checks_armed <= 1'b1;
-        end
-    end
+    gve_check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .armed (checks_armed)
+    );
 
     // check that a load and a read never share a half
     always @(posedge clk) begin
