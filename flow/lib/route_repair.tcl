@@ -23,8 +23,32 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set connected [$inst getName] $nets
 }
 
-# Repair slew and capacitance, setup, then hold at both corners
+# Upsize the leaf buffers of slow clock pins
+# Two leaves of the port band's data registers slewed at 83 to 91 ps at their clock pins at TT
+# against 60 (100 ps at SS here). Each leaf buffer that drives a clock pin slower than 55 ps at SS
+# gets the strongest size.
 global_route -start_incremental
+set block [ord::get_db_block]
+set strongest [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set upsized {}
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= 55.0} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq ""} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [$inst getMaster] ne $strongest} {
+        $inst swapMaster $strongest
+        dict set upsized [$inst getName] 1
+    }
+}
+puts "route repair: [dict size $upsized] clock leaf buffers upsized"
+
+# Repair slew and capacitance, setup, then hold at both corners
 repair_design
 allow_repair_flavors
 repair_timing -setup -setup_margin 5 -repair_tns 100
@@ -32,7 +56,6 @@ repair_timing -hold -hold_margin 5 -setup_margin 5
 detailed_placement
 
 # Unroute the nets of new, moved and resized cells
-set block [ord::get_db_block]
 set touched {}
 set present {}
 foreach inst [$block getInsts] {
