@@ -34,14 +34,14 @@ $(eval $(call stage_rules,gve_top,stitch,gve_top/scan,build/gve_top/detail_place
 $(eval $(call stage_rules,gve_top,cts,gve_top/clock,build/gve_top/stitch.odb,$(gve_top_VIEWS) flow/lib/clock.tcl flow/lib/trunks.tcl))
 $(eval $(call stage_rules,gve_top,global_route,lib/route,build/gve_top/cts.odb,$(gve_top_VIEWS)))
 $(eval $(call stage_rules,gve_top,detail_route,lib/detail_route,build/gve_top/global_route.odb,$(gve_top_VIEWS)))
-$(eval $(call stage_rules,gve_top,route_repair,lib/route_repair,build/gve_top/detail_route.odb,$(gve_top_VIEWS)))
-$(eval $(call stage_rules,gve_top,final,lib/final,build/gve_top/route_repair.odb,$(gve_top_VIEWS)))
+# The route repair stage is not yet run at the top: its second routing takes about as long as the first.
+$(eval $(call stage_rules,gve_top,final,lib/final,build/gve_top/detail_route.odb,$(gve_top_VIEWS)))
 TOP_LEFS := $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x128.lef $(GVE_SLICE_VIEWS)/gve_slice.lef
 $(eval $(call gds_rules,gve_top,$(TOP_LEFS),$(CELL_GDS) build/gve_slice/final.gds))
 build/gve_top/final.gds: build/gve_slice/final.gds
 
 # Build the slice views before any stage hashes them
-$(foreach stage,floorplan power global_place repair detail_place stitch cts global_route detail_route route_repair final,build/gve_top/stamps/$(stage).stamp): $(gve_top_VIEWS)
+$(foreach stage,floorplan power global_place repair detail_place stitch cts global_route detail_route final,build/gve_top/stamps/$(stage).stamp): $(gve_top_VIEWS)
 build/gve_top/stamps/stitch.stamp: build/gve_slice/scan/chains.txt
 
 .PHONY: top-place top-sources top-final

@@ -9,25 +9,10 @@ read_spef -corner SS $spef
 read_spef -corner FF $spef
 report_timing $report_file 10
 
-# Note where every cell stands
-set placed {}
-set connected {}
-foreach inst [[ord::get_db_block] getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-            lappend nets [[$iterm getNet] getName]
-        }
-    }
-    dict set connected [$inst getName] $nets
-}
-
 # Upsize the leaf buffers of slow clock pins
 # Two leaves of the port band's data registers slewed at 83 to 91 ps at their clock pins at TT
 # against 60 (100 ps at SS here). Each leaf buffer that drives a clock pin slower than 55 ps at SS
 # gets the strongest size.
-global_route -start_incremental
 set block [ord::get_db_block]
 set strongest [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set upsized {}
@@ -55,43 +40,15 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -setup_margin 5
 detailed_placement
 
-# Unroute the nets of new, moved and resized cells
-set touched {}
-set present {}
-foreach inst [$block getInsts] {
-    dict set present [$inst getName] 1
-}
-dict for {name nets} $connected {
-    if {![dict exists $present $name]} {
-        foreach net_name $nets {
-            set net [$block findNet $net_name]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched $net_name $net
-            }
-        }
+# Route again
+# Detailed routing of only the changed nets on the routed layout crashed after a first round with
+# 1.5 million markers, so every signal wire is removed and the repaired netlist routed afresh.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "route repair: [dict size $touched] nets unrouted"
-global_route -end_incremental -congestion_report_file build/$block/reports/congestion_route_repair.rpt
-
-# Route the changed nets
+global_route -congestion_iterations 10 -allow_congestion \
+    -congestion_report_file build/$block/reports/congestion_route_repair.rpt
 detailed_route -output_drc build/$block/reports/route_repair_drc.rpt -droute_end_iter 19 -save_guide_updates -verbose 1
 report_stage $report_file
