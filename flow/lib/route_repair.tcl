@@ -13,7 +13,7 @@ report_timing $report_file 10
 # Two leaves of the port band's data registers slewed at 83 to 91 ps at their clock pins at TT
 # against 60 (100 ps at SS here). Each leaf buffer that drives a clock pin slower than 55 ps at SS
 # gets the strongest size.
-set block [ord::get_db_block]
+set design [ord::get_db_block]
 set strongest [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set upsized {}
 foreach pin [get_pins -hierarchical */CLK] {
@@ -43,7 +43,7 @@ detailed_placement
 # Route again
 # Detailed routing of only the changed nets on the routed layout crashed after a first round with
 # 1.5 million markers, so every signal wire is removed and the repaired netlist routed afresh.
-foreach net [$block getNets] {
+foreach net [$design getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
