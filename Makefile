@@ -26,7 +26,7 @@ FLOW_LIB := $(addprefix flow/lib/,checks.tcl floorplan.tcl scan.tcl setup.tcl st
 CORNERS := SS TT FF
 
 # Stages from the clock tree on load the slow and the fast corner; those after it read the SDC with the tree built
-TREE_STAGES := cts global_route detail_route final
+TREE_STAGES := cts global_route detail_route route_repair final
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
@@ -99,7 +99,8 @@ build/$(1)/final.gds: build/$(1)/final.odb scripts/stream_gds.py
 endef
 
 # gve_slice
-gve_slice_RTL := rtl/gve_slice.v $(sort $(wildcard rtl/slice_*.v)) rtl/gve_rf_64x64.v rtl/gve_sram_64x256.v rtl/gve_clock_gate.v
+gve_slice_RTL := rtl/gve_slice.v $(sort $(wildcard rtl/slice_*.v)) rtl/gve_rf_64x64.v rtl/gve_sram_64x256.v rtl/gve_clock_gate.v \
+    rtl/gve_check_arm.v
 gve_slice_SDC := constraints/gve_slice.sdc
 gve_slice_SDC_FILES := constraints/gve_slice.sdc /opt/signoff/sdc.tcl
 $(foreach stage,$(TREE_STAGES),$(eval gve_slice_$(stage)_CORNERS := SS FF))
@@ -111,12 +112,13 @@ $(eval $(call stage_rules,gve_slice,global_place,gve_slice/place,build/gve_slice
 $(eval $(call stage_rules,gve_slice,repair,gve_slice/place,build/gve_slice/global_place.odb))
 $(eval $(call stage_rules,gve_slice,detail_place,gve_slice/place,build/gve_slice/repair.odb))
 $(eval $(call stage_rules,gve_slice,stitch,gve_slice/scan,build/gve_slice/detail_place.odb))
-$(eval $(call stage_rules,gve_slice,cts,gve_slice/clock,build/gve_slice/stitch.odb,flow/lib/clock.tcl))
+$(eval $(call stage_rules,gve_slice,cts,gve_slice/clock,build/gve_slice/stitch.odb,flow/lib/clock.tcl flow/lib/trunks.tcl))
 build/gve_slice/scan/chains.txt: build/gve_slice/cts.odb
 	@test -f $@
 $(eval $(call stage_rules,gve_slice,global_route,lib/route,build/gve_slice/cts.odb))
 $(eval $(call stage_rules,gve_slice,detail_route,lib/detail_route,build/gve_slice/global_route.odb))
-$(eval $(call stage_rules,gve_slice,final,lib/final,build/gve_slice/detail_route.odb))
+$(eval $(call stage_rules,gve_slice,route_repair,lib/route_repair,build/gve_slice/detail_route.odb))
+$(eval $(call stage_rules,gve_slice,final,lib/final,build/gve_slice/route_repair.odb))
 $(eval $(call gds_rules,gve_slice,$(SLICE_CELL_LEFS),$(CELL_GDS)))
 # The top is built on views of the slice after its clock tree, with placement parasitics, so that it
 # can start while the slice routes

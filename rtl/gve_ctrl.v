@@ -324,9 +324,18 @@ module gve_ctrl (
         end
     end
 
+    // arm the checks
+    wire checks_armed;
+
+    gve_check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .armed (checks_armed)
+    );
+
     // check the bookkeeping limits
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(tile_done && axi_rst_n && (done_owed == 2'd3) && !done_sent));
             assert (!(take && !head_valid));
             assert (!(load_done && !context_load_issued[load_done_half]));

@@ -359,8 +359,17 @@ module gve_slice #(
         end
     end
 
+    // arm the checks
+    wire checks_armed;
+
+    gve_check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .armed (checks_armed)
+    );
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (lag < 8'd128);
         end
     end

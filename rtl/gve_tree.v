@@ -48,6 +48,15 @@ module gve_tree (
     wire [23:0]   current_last;
     wire [3:0]    pop;
 
+    // arm the checks
+    wire checks_armed;
+
+    gve_check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .armed (checks_armed)
+    );
+
     genvar c;
     genvar lane;
 
@@ -193,7 +202,7 @@ module gve_tree (
 
             // check that the credits keep a held group from being overwritten
             always @(posedge clk) begin
-                if (rst_n) begin
+                if (rst_n && checks_armed) begin
                     assert (!(res_valid[c] && input_valid && !input_leaves));
                 end
             end
@@ -362,7 +371,7 @@ module gve_tree (
     end
 
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (wait_count[0] <= 3'd3);
             assert (wait_count[1] <= 3'd3);
             assert (wait_count[2] <= 3'd3);

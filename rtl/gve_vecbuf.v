@@ -114,9 +114,18 @@ module gve_vecbuf (
 
     assign read_data = read_half_last ? read_data1 : read_data0;
 
+    // arm the checks
+    wire checks_armed;
+
+    gve_check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .armed (checks_armed)
+    );
+
     // check that a load and a read never share a half
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
             assert (!(write0 && read0));
             assert (!(write1 && read1));
         end

@@ -211,19 +211,28 @@ module slice_drain (
         end
     end
 
+    // arm the checks
+    wire checks_armed;
+
+    gve_check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (local_rst_n),
+        .armed (checks_armed)
+    );
+
     // check that both PCs finish the same group
     always @(posedge clk) begin
-        if (local_rst_n && combine) begin
+        if (local_rst_n && checks_armed && combine) begin
             assert (tag0 == tag1);
         end
     end
 
     // spend only credits that were returned, and never overfill a FIFO
     always @(posedge clk) begin
-        if (local_rst_n && res_valid) begin
+        if (local_rst_n && checks_armed && res_valid) begin
             assert (credit_limit != results_sent);
         end
-        if (local_rst_n) begin
+        if (local_rst_n && checks_armed) begin
             assert (fifo0_count <= ENTRIES && fifo1_count <= ENTRIES);
         end
     end

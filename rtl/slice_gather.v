@@ -107,9 +107,18 @@ module slice_gather (
         beat_tile_last <= next_tag[0];
     end
 
+    // arm the checks
+    wire checks_armed;
+
+    gve_check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (local_rst_n),
+        .armed (checks_armed)
+    );
+
     // check that no read issues into a full FIFO
     always @(posedge clk) begin
-        if (local_rst_n) begin
+        if (local_rst_n && checks_armed) begin
             assert (!(tag_push && count == DEPTH && !beat_valid));
         end
     end

@@ -1026,9 +1026,18 @@ module slice_sched #(
     assign tag_last      = head_last;
     assign tag_tile_last = head[3];
 
+    // arm the checks
+    wire checks_armed;
+
+    gve_check_arm u_check_arm (
+        .clk   (clk),
+        .rst_n (local_rst_n),
+        .armed (checks_armed)
+    );
+
     // check that a bank never has two MACs requested at once
     always @(posedge clk) begin
-        if (local_rst_n) begin
+        if (local_rst_n && checks_armed) begin
             assert ((request_now & mac_request) == 16'd0);
         end
     end

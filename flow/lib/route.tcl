@@ -1,14 +1,26 @@
 # Global routing
 
 # Route globally
-# The slice's south band, where the channel ports' registers and their hold buffers sit, keeps
-# some overflow after the router's rounds. It is routed on, with the overflow reported, and the
-# detailed router resolves what it can.
 global_route -congestion_iterations 10 -allow_congestion \
     -congestion_report_file build/$block/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage $report_file
 report_timing $report_file 10
 
-# Repair after global routing is left out: with the slice's overflow its first round took over
-# ten minutes without a step, from -253 ps. The routed layout's misses go to sign-off.
+# Repair on the routed estimates
+# Slew and capacitance first, then setup, then hold at both corners.
+repair_design
+allow_repair_flavors
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -setup_margin 5
+detailed_placement
+check_placement
+
+# Route again
+# Incremental rerouting of the repaired nets did not end in 20 minutes on the slice, with 24
+# overflows left to resolve, so the whole design is routed afresh.
+global_route -congestion_iterations 10 -allow_congestion \
+    -congestion_report_file build/$block/reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage $report_file
+report_timing $report_file 10

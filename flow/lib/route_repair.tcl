@@ -1,0 +1,54 @@
+# Timing repair on the routed layout
+
+# Extract the routed wires
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+extract_parasitics -ext_model_file $flow_platform/rcx_patterns.rules
+set spef build/$block/reports/detail_route.spef
+write_spef $spef
+read_spef -corner SS $spef
+read_spef -corner FF $spef
+report_timing $report_file 10
+
+# Upsize the leaf buffers of slow clock pins
+# Two leaves of the port band's data registers slewed at 83 to 91 ps at their clock pins at TT
+# against 60 (100 ps at SS here). Each leaf buffer that drives a clock pin slower than 55 ps at SS
+# gets the strongest size.
+set design [ord::get_db_block]
+set strongest [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set upsized {}
+foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= 55.0} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq ""} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [$inst getMaster] ne $strongest} {
+        $inst swapMaster $strongest
+        dict set upsized [$inst getName] 1
+    }
+}
+puts "route repair: [dict size $upsized] clock leaf buffers upsized"
+
+# Repair slew and capacitance, setup, then hold at both corners
+repair_design
+allow_repair_flavors
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -setup_margin 5
+detailed_placement
+
+# Route again
+# Detailed routing of only the changed nets on the routed layout crashed after a first round with
+# 1.5 million markers, so every signal wire is removed and the repaired netlist routed afresh.
+foreach net [$design getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -congestion_iterations 10 -allow_congestion \
+    -congestion_report_file build/$block/reports/congestion_route_repair.rpt
+detailed_route -output_drc build/$block/reports/route_repair_drc.rpt -droute_end_iter 19 -save_guide_updates -verbose 1
+report_stage $report_file
