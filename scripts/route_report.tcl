@@ -252,9 +252,21 @@ proc check_congestion {level} {
     set target "overflow in macro channels"
     set report $root/$level/reports/congestion.rpt
     set log $root/$level/logs/global_route.log
+    set database $root/$level/global_route.odb
+
+    # Read the level's last global route
+    # The global routing stage routes again after its repair, and the route repair stage routes the
+    # repaired layout afresh; each writes a report of its own.
+    if {[file exists $root/$level/reports/congestion_repaired.rpt]} {
+        set report $root/$level/reports/congestion_repaired.rpt
+    }
+    if {[file exists $root/$level/route_repair.odb]} {
+        set report $root/$level/reports/congestion_route_repair.rpt
+        set log $root/$level/logs/route_repair.log
+        set database $root/$level/route_repair.odb
+    }
 
     # Take the macros from the clock tree database when the global route stopped before writing its own
-    set database $root/$level/global_route.odb
     if {![file exists $database] && [file exists $report] && [file exists $root/$level/cts.odb]} {
         say "$level: note: $database is missing, so the macros are read from the clock tree database"
         set database $root/$level/cts.odb
@@ -369,6 +381,12 @@ proc check_pins {level} {
     set target "DRC violations at macro pins"
     set report $root/$level/reports/route_drc.rpt
     set database $root/$level/detail_route.odb
+    set log $root/$level/logs/detail_route.log
+    if {[file exists $root/$level/route_repair.odb]} {
+        set report $root/$level/reports/route_repair_drc.rpt
+        set database $root/$level/route_repair.odb
+        set log $root/$level/logs/route_repair.log
+    }
     if {![file exists $database]} {
         set database $root/$level/final.odb
     }
@@ -396,7 +414,7 @@ proc check_pins {level} {
 
     # Compare the count with the database's markers, or else the router's log
     lassign [marker_count $db DRC] stored capped
-    set logged [logged_violations $root/$level/logs/detail_route.log]
+    set logged [logged_violations $log]
     if {$stored >= 0} {
         say "$level: database $stored DRC markers"
         set reference "the database's $stored DRC markers"
