@@ -20,11 +20,6 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-# Run the level's own final steps
-if {[file exists flow/$block/final.tcl]} {
-    source flow/$block/final.tcl
-}
-
 # Write the netlist and the DEF for the GDS
 write_verilog build/$block/final.v
 write_def build/$block/final.def
