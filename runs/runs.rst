@@ -8,24 +8,29 @@ come with the routed runs. Utilization is cells, taps and macros over the core
 (for the top, the west leg's figure is given). A dash means the run did not
 reach the stage that gives the figure.
 
-===============  ==========  =========  =============  ========  ========  ====  ========  ===  ====================
-run              commit      level      stage reached  WNS (ps)  TNS (ps)  hold  overflow  DRC  cells, utilization
-===============  ==========  =========  =============  ========  ========  ====  ========  ===  ====================
-synth-01         e4ce8a7     both       synthesis      \-        \-        \-    \-        \-   31,459 and 19,861
-macros-row       e4ce8a7 *   gve_slice  global route   \-        \-        \-    4,740     \-   \-
-macros-column    e4ce8a7 *   gve_slice  global route   \-        \-        \-    7         \-   \-
-slice-place-01   e4ce8a7 *   gve_slice  detail place   -2.5      -2.5      \-    \-        \-   41,439, 52.9%
-slice-place-02   599ba8c     gve_slice  detail place   -7.9      -11.0     \-    \-        \-   39,769, 51.5%
-top-place-01     f4d4aeb     gve_top    detail place   +1.9      0         \-    \-        \-   29,513, 54.0%
-bench-01         22904a8     both       RTL bench      \-        \-        \-    \-        \-   7.86 beats per cycle
-mutants-01       22904a8     both       mutants        \-        \-        \-    \-        \-   23 and 22 of 30
-bench-02         64c381f     both       RTL bench      \-        \-        \-    \-        \-   7.82 beats per cycle
-mutants-02       64c381f     both       mutants        \-        \-        \-    \-        \-   28 and 27 of 30
-slice-cts-01     3e9492e *   gve_slice  clock tree     +0.5      0         +7.5  \-        \-   49,607, 56.7%
-slice-cts-03     498090b     gve_slice  clock tree     -1.3 [1]  0         +2.0  \-        \-   46,139, 55.3%
-slice-route-01   a118e7a     gve_slice  detail route   -253 [2]  -61,849   -67   8,334     15,528  46,139, 55.3%
-top-route-01     94d4e66 *   gve_top    detail route   -66 [3]   -476      -57   190       \-   39,156, 62.1% [4]
-===============  ==========  =========  =============  ========  ========  ====  ========  ===  ====================
+==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
+run             commit     level      stage reached  WNS (ps)  TNS (ps)  hold     overflow  DRC     cells, utilization
+==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
+synth-01        e4ce8a7    both       synthesis      \-        \-        \-       \-        \-      31,459 and 19,861
+macros-row      e4ce8a7 *  gve_slice  global route   \-        \-        \-       4,740     \-      \-
+macros-column   e4ce8a7 *  gve_slice  global route   \-        \-        \-       7         \-      \-
+slice-place-01  e4ce8a7 *  gve_slice  detail place   -2.5      -2.5      \-       \-        \-      41,439, 52.9%
+slice-place-02  599ba8c    gve_slice  detail place   -7.9      -11.0     \-       \-        \-      39,769, 51.5%
+top-place-01    f4d4aeb    gve_top    detail place   +1.9      0         \-       \-        \-      29,513, 54.0%
+bench-01        22904a8    both       RTL bench      \-        \-        \-       \-        \-      7.86 beats per cycle
+mutants-01      22904a8    both       mutants        \-        \-        \-       \-        \-      23 and 22 of 30
+bench-02        64c381f    both       RTL bench      \-        \-        \-       \-        \-      7.82 beats per cycle
+mutants-02      64c381f    both       mutants        \-        \-        \-       \-        \-      28 and 27 of 30
+slice-cts-01    3e9492e *  gve_slice  clock tree     +0.5      0         +7.5     \-        \-      49,607, 56.7%
+slice-cts-03    498090b    gve_slice  clock tree     -1.3 [1]  0         +2.0     \-        \-      46,139, 55.3%
+slice-route-01  a118e7a    gve_slice  detail route   -253 [2]  -61,849   -67      8,334     15,528  46,139, 55.3%
+top-route-01    94d4e66 *  gve_top    detail route   -66 [3]   -476      -57      190       \-      39,156, 62.1% [4]
+trial-columns   8787abd *  gve_slice  global route   -109.6    -51,474   -24.9    56        \-      55.2%
+trial-stacks    8787abd *  gve_slice  global route   -43.2     -30,303   -2.3     24        \-      54.8%
+top-route-02    ebe9941    gve_top    detail route   -200.5    \-        -108     190       129     [5]
+slice-route-02  928b2e1    gve_slice  route repair   -5.9      -30       -0.1     3         0       44,152, 54.7%
+top-route-03    93846a4    gve_top    detail route   -181.6    \-        -102     61 [6]    1       35,618, 61.8% [4]
+==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
 
 From ``slice-cts-01`` on, slack and hold are with the built tree and placement
 parasitics, at SS and FF with a 5 ps margin in repair; [1] after repair at the
@@ -35,6 +40,11 @@ stage, after repair. The routed figures of each level are sign-off's, in its
 run record. [4] The top's core with the slices and SRAMs counted; the west
 leg's own figure is in ``top-place-01``. Its detailed route was stopped after
 three of five rounds (2,269 violations left), at the end of the pass.
+
+[5] Sign-off's figures on that layout, from a run that the kernel stopped for
+memory before its verdict (``top-route-02``). [6] Overflowing gcells of the
+second global route in its stage, after repair. From ``slice-route-02`` on,
+slack and hold are sign-off's.
 
 A star marks RTL of that commit run with flow scripts from before they were
 committed.
@@ -59,6 +69,11 @@ The records in this folder, by title:
 - Top clock trees and routing, first pass: slice trunks, root delays and the
   channel ports.
 - Sign-off, first pass: every check of both levels and its figure.
+- Slice routing, second pass: the stacked floorplan, its trials and route
+  repair.
+- Top routing of the first pass, finished: twenty detailed rounds and a
+  sign-off run that ran out of memory.
+- Sign-off, second pass: the slice after route repair and the rebuilt top.
 
 The pictures in ``runs/pictures`` are drawn by ``make pictures`` from the
 placed databases (``scripts/layout_boxes.tcl`` and

@@ -17,12 +17,15 @@ The picture is the top after detailed placement (run `top-place-01`): slices in
 light blue, SRAMs in orange, standard cells in dark blue, the notch in dark
 grey and the bus channel in light grey.
 
-**Status: revision A, first pass through routing. Not signed off.** The slice
-has scan chains, a clock tree, routing, fill and GDS, and a full `signoff run`
-(SIGNOFF FAIL), with every miss listed in `signoff/pending` with its figure.
-The top has its chains and clock trees and is globally routed; its detailed
-routing did not finish in this pass, so it has no GDS and no sign-off run. The
-RTL is frozen (section RTL freeze).
+**Status: revision A, second pass through routing. Not signed off.** Both
+levels are routed to GDS. The slice's floorplan was redone for its south band,
+and its `signoff run` now fails only on 9 setup endpoints (-5.9 ps), one hold
+endpoint (-0.1 ps) and 20 slew pins, all listed in `signoff/pending`. The top
+was rebuilt on the new slice's views and the RTL changes of this pass. Its
+sign-off run (`runs/signoff-03.rst`) passes gatesim, LVS and the logic checks,
+and fails on the channel ports, which join the slices by abutment, on timing
+and slew, on one routing marker and on IR drop at a west-leg SRAM. The RTL is
+frozen (section RTL freeze).
 
 ## Targets and results
 
@@ -35,44 +38,52 @@ the top's figures rest on the slice's timing view from after its clock tree
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| function against the reference model, RTL | every bench run passes | 12 of 12 at both levels | `94d4e66`, signoff-01, and CI | met |
-| throughput | at least 7.6 read beats per cycle | 7.82 | `64c381f`, bench-02 | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels (one exclusion at the top, with its reason) | `3e9492e`, coverage run | met, in CI from this pass |
-| mutants | 26 of 30, 14 of 20 in control | top 28 and 19; slice 27 and 19 | `3e9492e`, mutants run | met; survivors in `runs/bench-02.rst` |
-| slice size | about 26,000 cells | 30,979 at synthesis, 46,139 with scan, tree and repair buffers | `22904a8` synth-01, slice-cts-03 | over the estimate, reported |
-| top size | about 14,000 cells of its own | 20,421 at synthesis | `22904a8`, synth-01 | over the estimate, reported |
-| setup slack, slice | 0 at SS, both modes | -259.4 ps at SS (292 of 16,861 endpoints), -43.1 ps at TT; the accumulate loop from the accumulator SRAMs | signoff-01 | open |
-| hold slack, slice | 0 at SS, TT and FF | -50.7 ps at FF (94 endpoints), -37.1 ps at SS; `writeback_q` to `complete_data` scan inputs | signoff-01 | open |
-| setup and hold, top | 0 | setup -66.2 ps, hold -57.3 ps at the tree stage (placement parasitics, estimate) | top-route-01 | open: detailed routing not finished in this pass |
-| cross-level clock skew | within 5% of the period (47 ps) | at most 39.1 ps (slice routed, top at its tree) | clock report, this commit | met, estimate |
-| slice routing | no violation, no overflow | 8,334 global-route overflows; 15,528 violations after five detailed rounds | slice-route-01 | open |
-| top routing | no violation, no overflow | 190 global-route overflows; 2,269 violations after three of five detailed rounds, stopped at the end of the pass | top-route-01 | open |
-| slice utilization | 52% | 55.3% after the tree and hold repair (51.5% placed) | slice-cts-03 | over by 3.3 points (limit 3) |
-| top logic utilization | 54% | 55.0% placed | top-place-01 | met at placement |
+| function against the reference model, RTL | every bench run passes | 12 of 12 at both levels | `93846a4`, signoff-03, and CI | met |
+| throughput | at least 7.6 read beats per cycle | 7.82 | `93846a4`, signoff-03 | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels (one exclusion at the top, with its reason) | `93846a4`, signoff-03 and its top run | met, in CI |
+| mutants | 26 of 30, 14 of 20 in control | top 28 and 19; slice 27 and 19 | `93846a4`, signoff-03 and its top run | met; survivors in `runs/bench-02.rst` |
+| slice size | about 26,000 cells | 30,992 at synthesis, 44,152 placed with scan, tree and repair buffers | `93846a4`, slice-route-02 | over the estimate, reported |
+| top size | about 14,000 cells of its own | 20,927 at synthesis | `93846a4`, top-route-03 | over the estimate, reported |
+| setup slack, slice | 0 at SS, both modes | -5.9 ps at SS (9 of 16,861 endpoints); +179 ps at TT | `93846a4`, signoff-03 | open, in `signoff/pending` |
+| hold slack, slice | 0 at SS, TT and FF | -0.1 ps at FF (one scan input), +0.2 ps at SS | `93846a4`, signoff-03 | open, in `signoff/pending` |
+| setup and hold, top | 0 | setup -181.6 ps at SS (894 endpoints, in `u_tree`); hold -102.3 ps at FF (1,910 endpoints, most on the channel ports into the slices) | `9181042`, signoff-03 | open |
+| cross-level clock skew | within 5% of the period (47 ps) | 56.8 ps at FF, 55.1 ps at SS (slice clock pins 326 to 435 ps at SS) on the final layouts | `9181042`, clock report | open |
+| slice routing | no violation, no overflow | 3 global-route overflows, clean after seven detailed rounds; after route repair 8 overflowing gcells and a clean detailed route | `93846a4`, slice-route-02 | met in detailed routing; overflow reported |
+| top routing | no violation, no overflow | 61 overflowing gcells (45 in macro channels, beside slice 0), one spacing violation after twenty detailed rounds | `93846a4`, top-route-03 | open |
+| slice utilization | 52% | 54.7% routed (51.0% placed) | `93846a4`, signoff-03 | met, within 3 points |
+| top logic utilization | 54% | 53.8% placed (west leg) | `93846a4`, top-route-03 | met at placement |
 | channels between slices | at most 12 um | 10.044 um | top-place-01 | met |
-| SLVT share | at most 25% of cells | 1.8% slice, 1.3% top | slice-cts-03, top-route-01 | met |
-| IR drop, sum of levels | at most 3% per rail | slice alone 1.19% VDD and 1.40% VSS against its 0.6% share; top not run | signoff-01 | open |
-| DRC and LVS, slice | clean | DRC: 13 rules broken on the 39 windows checked; LVS: 37 shorts; all in the south band | signoff-01 | open |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL, 18 checks passed (equiv, rtl, crossings, bench, coverage, mutants, power, timing constraints among them), 9 failed, all listed in `signoff/pending` | signoff-01 | open |
-| sign-off, top | SIGNOFF PASS | not run: the top did not reach GDS in this pass | | open |
-| scan shift through every chain | every chain shifts | both slice chains (3,966 flops each) shift 4,030 bits with no mismatch on the final netlist; the top's nine chains (39,069 flops) shift with no mismatch on its global-routing netlist | this commit | met for the slice; the top's final netlist not run |
-| four-state simulation | no control output unknown after reset | 262 cycles with no control output unknown, on the RTL and on the synthesized netlists; the final netlists not run | this commit | met on RTL and synthesis |
+| SLVT share | at most 25% of cells | 1.6% slice, 3.5% top | slice-route-02, top-route-03 | met |
+| IR drop, sum of levels | at most 3% per rail | slice 0.57% (its share 0.6%); top 36.4% VDD and 35.1% VSS at a west-leg SRAM | `9181042`, signoff-03 | open: the top's SRAM supply not yet examined |
+| DRC and LVS, slice | clean | clean | `93846a4`, signoff-03 | met |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass, slack and electrical open in `signoff/pending`, six failed only on pending rows of the first pass, which are removed | `93846a4`, signoff-03 | open |
+| sign-off, top | SIGNOFF PASS | no verdict yet at this commit: of the finished checks, 20 pass (gatesim, LVS, equiv, rtl, structure, crossings, bench, coverage, mutants, power, timing constraints among them) and parasitics, electrical, slack, routing, IR and clocks fail, each listed in `signoff/pending`; DRC and levels were still running | `9181042`, signoff-03 | open |
+| flat timing across the hierarchy | 0 | fails: 8,688 channel nets have no parasitics; worst setup -229.9 ps at SS, worst hold -118.6 ps at SS | `9181042`, `make flat-sta` | open |
+| scan shift through every chain | every chain shifts | both slice chains (3,966 flops each) and the top's nine chains (39,069 flops) shift with no mismatch on the final netlists | `93846a4` | met |
+| four-state simulation | no control output unknown after reset | 262 cycles with no control output unknown, on the RTL and on the final netlists of both levels | `93846a4` | met |
 | outline | about 478 x 222 um | 534.006 x 258.930 um | top-place-01 | larger: the slice is 123.9 x 148.2 um |
 
 ## RTL freeze
 
-The RTL is frozen at commit `22904a8` (slice) and `ef9087b` (top): the runs of
-this pass changed no RTL file. Later RTL changes need a reason from a report, a
-review or a failing test. This pass found two such reasons, both in the top
-and both open:
+The RTL is frozen at commit `93846a4` (both levels). Later RTL changes need a
+reason from a report, a review or a failing test. The changes of this pass,
+each with the report that asked for it:
 
-- `u_split` feeds the slices' `seg_ready` through 10 to 13 levels of logic into
-  the enables of its spare-register clock gates, against the 300 ps that the
-  top keeps of that port's budget (run `top-route-01`, tree stage:
-  `-278.1 13 u_slice3/seg_ready -> u_split/u_spare1_gate.u_icg/ENA`).
-- `u_resbuf` gates its output clock with `vu_res_ready` straight from the port
-  (`-222.0 4 vu_res_ready -> u_resbuf/u_output_gate.u_icg/ENA`), so that port
-  is not registered at the boundary.
+- `u_split` and `u_resbuf` no longer feed `seg_ready` and `vu_res_ready` into
+  clock-gate enables. Their data gates open for every word that could load,
+  and ready selects between the new word and the held one in the registers' D
+  path, so the protocol and throughput stay as they were (run `top-route-01`,
+  tree stage: `-278.1 13 u_slice3/seg_ready -> u_split/u_spare1_gate.u_icg/ENA`
+  and `-222.0 4 vu_res_ready -> u_resbuf/u_output_gate.u_icg/ENA`). The top's
+  synthesized netlist grew by 506 cells.
+- The assertions of both levels are armed by `gve_check_arm` only once the
+  reset has been seen, through a register whose declared start value is 0
+  (run `signoff-01`, gatesim: `gve_tree.v:197` fired from every random start
+  before reset; at the top, `gve_slice.v:364` did the same). Only the
+  assertions read it, and synthesis removes it with them.
+
+The two ready ports still arrive late at the top, now at the registers' D
+pins: see the top's slack in `runs/signoff-03.rst`.
 
 ## Tools
 
@@ -107,6 +118,9 @@ input and requires it to fail.
 
 Each own check has a `-bad` target (`make scan-sim-bad` and so on) that feeds
 it a spoiled input from `tests/cases/` and requires it to fail.
+
+A `signoff run` of the top needs about 35 GB of memory at its peak; an earlier
+run beside two detailed routes was stopped by the kernel, so run it alone.
 
 `build/` holds every generated file and is never committed; make it a link to
 a folder of your own to keep results between checkouts. A stage reruns only
