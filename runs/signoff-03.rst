@@ -84,7 +84,13 @@ check            result  figure or cause
 ``sdc``          PASS    \-
 ``constrained``  PASS    \-
 ``exceptions``   PASS    \-
+``drc``          PASS    281 of the die's 1,404 windows drawn
+``levels``       FAIL    the slice's GDS was streamed again after its run
 ===============  ======  =====================================================
+
+The verdict is SIGNOFF FAIL: 22 checks passed; parasitics, electrical, slack,
+routing, IR, clocks and levels failed, each listed in ``signoff/pending``. The
+run took 61 minutes alone on the machine.
 
 The channel ports lie exactly over the slice pins and join them by abutment,
 so extraction has no wire to annotate; giving the slices a short M5 join to

@@ -22,7 +22,7 @@ levels are routed to GDS. The slice's floorplan was redone for its south band,
 and its `signoff run` now fails only on 9 setup endpoints (-5.9 ps), one hold
 endpoint (-0.1 ps) and 20 slew pins, all listed in `signoff/pending`. The top
 was rebuilt on the new slice's views and the RTL changes of this pass. Its
-sign-off run (`runs/signoff-03.rst`) passes gatesim, LVS and the logic checks,
+sign-off run (`runs/signoff-03.rst`) passes gatesim, LVS, DRC and the logic checks,
 and fails on the channel ports, which join the slices by abutment, on timing
 and slew, on one routing marker and on IR drop at a west-leg SRAM. The RTL is
 frozen (section RTL freeze).
@@ -57,7 +57,7 @@ the top's figures rest on the slice's timing view from after its clock tree
 | IR drop, sum of levels | at most 3% per rail | slice 0.57% (its share 0.6%); top 36.4% VDD and 35.1% VSS at a west-leg SRAM | `9181042`, signoff-03 | open: the top's SRAM supply not yet examined |
 | DRC and LVS, slice | clean | clean | `93846a4`, signoff-03 | met |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass, slack and electrical open in `signoff/pending`, six failed only on pending rows of the first pass, which are removed | `93846a4`, signoff-03 | open |
-| sign-off, top | SIGNOFF PASS | no verdict yet at this commit: of the finished checks, 20 pass (gatesim, LVS, equiv, rtl, structure, crossings, bench, coverage, mutants, power, timing constraints among them) and parasitics, electrical, slack, routing, IR and clocks fail, each listed in `signoff/pending`; DRC and levels were still running | `9181042`, signoff-03 | open |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (gatesim, LVS, DRC, equiv, rtl, structure, crossings, bench, coverage, mutants, power, timing constraints among them); parasitics, electrical, slack, routing, IR, clocks and levels fail, each listed in `signoff/pending` | `9181042`, signoff-03 | open |
 | flat timing across the hierarchy | 0 | fails: 8,688 channel nets have no parasitics; worst setup -229.9 ps at SS, worst hold -118.6 ps at SS | `9181042`, `make flat-sta` | open |
 | scan shift through every chain | every chain shifts | both slice chains (3,966 flops each) and the top's nine chains (39,069 flops) shift with no mismatch on the final netlists | `93846a4` | met |
 | four-state simulation | no control output unknown after reset | 262 cycles with no control output unknown, on the RTL and on the final netlists of both levels | `93846a4` | met |
