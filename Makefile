@@ -90,6 +90,19 @@ build/$(1)/stamps/view_$(3).stamp: build/$(1)/$(2).odb FORCE
 	$$(call stamp,build/$(1)/$(2).odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/lib/abstract.tcl $$($(1)_SDC_FILES),$(OPENROAD_VERSION))
 endef
 
+# Extraction of the repaired layout, in a session that writes no layout
+define extract_rules
+build/$(1)/stamps/extract.stamp: build/$(1)/route_repair.odb FORCE
+	$$(call stamp,build/$(1)/route_repair.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/lib/extract.tcl flow/lib/net_names.tcl,$(OPENROAD_VERSION))
+
+build/$(1)/route_repair.spef: build/$(1)/stamps/extract.stamp
+	@mkdir -p build/$(1)/logs
+	BLOCK=$(1) STAGE=extract SCRIPT=lib/extract INPUT=build/$(1)/route_repair.odb OUTPUT= \
+	    REPORT=build/$(1)/reports/extract.rpt SDC=$$($(1)_SDC) CORNER=SS TREE_BUILT=1 SPEF=$$@.partial \
+	    $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/stage.tcl 2>&1 | tee build/$(1)/logs/extract.log
+	mv $$@.partial $$@
+endef
+
 # GDS, streamed from the final DEF with the cell layouts
 define gds_rules
 build/$(1)/final.gds: build/$(1)/final.odb scripts/stream_gds.py
@@ -119,16 +132,7 @@ $(eval $(call stage_rules,gve_slice,global_route,lib/route,build/gve_slice/cts.o
 $(eval $(call stage_rules,gve_slice,detail_route,lib/detail_route,build/gve_slice/global_route.odb))
 $(eval $(call stage_rules,gve_slice,route_repair,lib/route_repair,build/gve_slice/detail_route.odb))
 # The timing ECO reads the repaired layout's wires from a SPEF extracted in a session of its own
-build/gve_slice/stamps/extract.stamp: build/gve_slice/route_repair.odb FORCE
-	$(call stamp,build/gve_slice/route_repair.odb $(FLOW_LIB) flow/gve_slice/setup.tcl flow/lib/extract.tcl flow/lib/net_names.tcl,$(OPENROAD_VERSION))
-
-build/gve_slice/route_repair.spef: build/gve_slice/stamps/extract.stamp
-	@mkdir -p build/gve_slice/logs
-	BLOCK=gve_slice STAGE=extract SCRIPT=lib/extract INPUT=build/gve_slice/route_repair.odb OUTPUT= \
-	    REPORT=build/gve_slice/reports/extract.rpt SDC=$(gve_slice_SDC) CORNER=SS TREE_BUILT=1 SPEF=$@.partial \
-	    $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/stage.tcl 2>&1 | tee build/gve_slice/logs/extract.log
-	mv $@.partial $@
-
+$(eval $(call extract_rules,gve_slice))
 $(eval $(call stage_rules,gve_slice,timing_eco,lib/timing_eco,build/gve_slice/route_repair.odb,build/gve_slice/route_repair.spef flow/lib/net_names.tcl))
 build/gve_slice/stamps/timing_eco.stamp: build/gve_slice/route_repair.spef
 $(eval $(call stage_rules,gve_slice,final,lib/final,build/gve_slice/timing_eco.odb,flow/lib/net_names.tcl))

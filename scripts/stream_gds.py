@@ -59,7 +59,12 @@ def main():
                 errors += 1
     if errors:
         sys.exit(f"stream: {errors} errors, no GDS written")
-    result.write(gds_file)
+    # No dates in the header, so that the same layout always streams to the same bytes: sign-off
+    # compares a partition's GDS at the top with the one its own run read.
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    result.write(gds_file, options)
     print(f"stream: wrote {gds_file}")
 
 

@@ -3,6 +3,7 @@
 source flow/lib/clock.tcl
 source flow/lib/trunks.tcl
 source flow/gve_top/trunk_balance.tcl
+source flow/gve_top/func_setup.tcl
 
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5

@@ -1,5 +1,7 @@
 # gve_top placement
 
+source flow/gve_top/func_setup.tcl
+
 # Report the west leg's utilization
 # The top's logic and SRAMs are counted over the leg's core, from the die's west edge to the notch
 # and from the slices' north edge to the core's north edge. Repeaters in the bus channel and the

@@ -25,24 +25,28 @@ build/gve_top/netlist.v: build/synth/gve_top/netlist.v
 
 $(eval $(call stage_rules,gve_top,floorplan,gve_top/floorplan,build/gve_top/netlist.v,$(gve_top_VIEWS)))
 $(eval $(call stage_rules,gve_top,power,gve_top/power,build/gve_top/floorplan.odb,$(gve_top_VIEWS) flow/gve_top/bumps.tcl $(wildcard flow/gve_top/power_sources.toml)))
-$(eval $(call stage_rules,gve_top,global_place,gve_top/place,build/gve_top/power.odb,$(gve_top_VIEWS)))
-$(eval $(call stage_rules,gve_top,repair,gve_top/place,build/gve_top/global_place.odb,$(gve_top_VIEWS)))
-$(eval $(call stage_rules,gve_top,detail_place,gve_top/place,build/gve_top/repair.odb,$(gve_top_VIEWS)))
+$(eval $(call stage_rules,gve_top,global_place,gve_top/place,build/gve_top/power.odb,$(gve_top_VIEWS) flow/gve_top/func_setup.tcl))
+$(eval $(call stage_rules,gve_top,repair,gve_top/place,build/gve_top/global_place.odb,$(gve_top_VIEWS) flow/gve_top/func_setup.tcl))
+$(eval $(call stage_rules,gve_top,detail_place,gve_top/place,build/gve_top/repair.odb,$(gve_top_VIEWS) flow/gve_top/func_setup.tcl))
 
 $(foreach stage,$(TREE_STAGES),$(eval gve_top_$(stage)_CORNERS := SS FF))
 $(foreach stage,$(filter-out cts,$(TREE_STAGES)),$(eval gve_top_$(stage)_TREE := 1))
 $(eval $(call stage_rules,gve_top,stitch,gve_top/scan,build/gve_top/detail_place.odb,$(gve_top_VIEWS) build/gve_slice/scan/chains.txt))
-$(eval $(call stage_rules,gve_top,cts,gve_top/clock,build/gve_top/stitch.odb,$(gve_top_VIEWS) flow/lib/clock.tcl flow/lib/trunks.tcl flow/gve_top/trunk_balance.tcl))
-$(eval $(call stage_rules,gve_top,global_route,gve_top/route,build/gve_top/cts.odb,$(gve_top_VIEWS) flow/lib/route.tcl flow/lib/trunks.tcl flow/gve_top/trunk_balance.tcl))
+$(eval $(call stage_rules,gve_top,cts,gve_top/clock,build/gve_top/stitch.odb,$(gve_top_VIEWS) flow/lib/clock.tcl flow/lib/trunks.tcl flow/gve_top/trunk_balance.tcl flow/gve_top/func_setup.tcl))
+$(eval $(call stage_rules,gve_top,global_route,gve_top/route,build/gve_top/cts.odb,$(gve_top_VIEWS) flow/lib/route.tcl flow/lib/trunks.tcl flow/gve_top/trunk_balance.tcl flow/gve_top/func_setup.tcl))
 $(eval $(call stage_rules,gve_top,detail_route,lib/detail_route,build/gve_top/global_route.odb,$(gve_top_VIEWS)))
-$(eval $(call stage_rules,gve_top,route_repair,lib/route_repair,build/gve_top/detail_route.odb,$(gve_top_VIEWS)))
-$(eval $(call stage_rules,gve_top,final,lib/final,build/gve_top/route_repair.odb,$(gve_top_VIEWS) flow/lib/net_names.tcl))
+$(eval $(call stage_rules,gve_top,route_repair,gve_top/route_repair,build/gve_top/detail_route.odb,$(gve_top_VIEWS) flow/lib/route_repair.tcl flow/lib/net_names.tcl flow/gve_top/func_setup.tcl))
+# The slice's timing ECO on the repaired top: flavour changes only, judged on a SPEF of its own
+$(eval $(call extract_rules,gve_top))
+$(eval $(call stage_rules,gve_top,timing_eco,lib/timing_eco,build/gve_top/route_repair.odb,$(gve_top_VIEWS) build/gve_top/route_repair.spef flow/lib/net_names.tcl))
+build/gve_top/stamps/timing_eco.stamp: build/gve_top/route_repair.spef
+$(eval $(call stage_rules,gve_top,final,lib/final,build/gve_top/timing_eco.odb,$(gve_top_VIEWS) flow/lib/net_names.tcl))
 TOP_LEFS := $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x128.lef $(GVE_SLICE_VIEWS)/gve_slice.lef
 $(eval $(call gds_rules,gve_top,$(TOP_LEFS),$(CELL_GDS) build/gve_slice/final.gds))
 build/gve_top/final.gds: build/gve_slice/final.gds
 
 # Build the slice views before any stage hashes them
-$(foreach stage,floorplan power global_place repair detail_place stitch cts global_route detail_route route_repair final,build/gve_top/stamps/$(stage).stamp): $(gve_top_VIEWS)
+$(foreach stage,floorplan power global_place repair detail_place stitch cts global_route detail_route route_repair timing_eco final,build/gve_top/stamps/$(stage).stamp): $(gve_top_VIEWS)
 build/gve_top/stamps/stitch.stamp: build/gve_slice/scan/chains.txt
 
 .PHONY: top-place top-sources top-final
