@@ -33,6 +33,11 @@ top-route-03    93846a4    gve_top    detail route   -181.6    \-        -102   
 signoff-04      d8cc4b4 *  gve_slice  route repair   -19.6     \-        -5.6     \-       0       [7]
 slice-route-03  71e86e9    gve_slice  timing ECO     +9.4      0         +0.3     3         0       44,737, 54.9%
 top-route-04    f24400e    gve_top    detail route   -237.6    -40,175   -26.5    74        3       60.8% [8]
+signoff-06      0617528    gve_slice  timing ECO     +9.4      0         +0.3     \-       0       44,737, 54.9%
+top-route-05    0617528    gve_top    route repair   -143.4    -25,742   +12.0    55        1       60.8% [9]
+signoff-07      0617528    gve_top    detail route   -143.0    -9,287    -35.1    \-       1       [10]
+trunks-40um     0617528 *  gve_top    global route   \-        \-        \-       \-       \-      [11]
+slice-cmd-rdy   0617528 *  gve_slice  timing ECO     +17.3     0         -5.1     106       0       55.9% [12]
 ==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
 
 From ``slice-cts-01`` on, slack and hold are with the built tree and placement
@@ -56,6 +61,18 @@ slices are the worst; the worst functional path read -107.7 ps); overflow
 before repair; the detailed route ended at 3 violations after twenty rounds,
 and the route repair stage had not ended when the pass closed. Built on the
 slice's views from its first timing ECO.
+
+[9] The flow's functional figures after the repair of the route repair
+stage, with ``scan_en`` and ``test_mode`` held at 0 (the flow's hold figure
+is its repair's end, within its 12 ps margin); the stage was stopped in its
+fresh detailed route. [10] Sign-off on the detailed route of
+``top-route-05`` with the final stage's fill and no route repair; TNS is
+sign-off's sum over the missing endpoints, and the DRC column its router
+markers. [11] The tree stage and a first global route of the placed top of
+``top-route-05`` with trunk buffers every 40 um, to measure the slices'
+clock spread between corners. [12] An RTL trial that was not committed
+(``cmd_ready`` in the port registers' D path); the flow's figures after its
+timing ECO. Records of [9] to [12] are in ``top-route-05``.
 
 A star marks RTL of that commit run with flow scripts from before they were
 committed.
@@ -89,6 +106,10 @@ The records in this folder, by title:
   slice's passing sign-off run.
 - Top, third pass: the port band, port buffers and trunks balanced on the
   slices' views.
+- Top routing, fourth pass: functional setup repair and the timing ECO at
+  the top, the slice signed off again on a dateless GDS, the top's sign-off
+  on its detailed route, the own checks, and two trials (trunk segments and
+  a slice RTL change).
 
 The pictures in ``runs/pictures`` are drawn by ``make pictures`` from the
 placed databases (``scripts/layout_boxes.tcl`` and

@@ -1,6 +1,10 @@
 include = ["signoff/gve_top.limits.toml", "signoff/gve_top.coverage.toml", "flow/gve_top/power_sources.toml"]
 design = "designs/gve_top.json"
 
+# The constraint audit behind the sdc, exceptions, constrained and clocks checks read the top's 4,855
+# ports for over 60 minutes on the top of 0617528 (signoff-07) and was stopped by the default time-out.
+patience = 6
+
 [files]
 synth = "build/gve_top/netlist.v"
 odb = "build/gve_top/final.odb"

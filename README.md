@@ -18,17 +18,19 @@ light blue, SRAMs in orange, standard cells in dark blue (the channel ports'
 buffers in the band under the slices), the notch in dark grey and the bus
 channel in light grey.
 
-**Status: revision A, third pass through routing. The slice is signed off;
-the top is not.** `signoff run` on the slice passes (`signoff-05`, commit
-`71e86e9`): setup +9.4 ps and hold +0.3 ps after a timing ECO on the routed
-layout that changes only cell flavours (`runs/slice-route-03.rst`). The top
-was rebuilt with a row band under the slices for the channel ports' buffers,
-trunks balanced on the slices' measured clock arrival, and the bump feed
-points in its sign-off configuration (`runs/top-route-04.rst`); that run
-reached detailed routing on the slice's views from before the ECO's last
-fixes, and the top's last sign-off run is still that of the second pass
-(`runs/signoff-03.rst`), whose misses are listed in `signoff/pending`. The
-RTL is frozen (section RTL freeze).
+**Status: revision A, fourth pass through routing. The slice is signed off;
+the top is not.** The slice passes `signoff run` (`signoff-05`, commit
+`71e86e9`, and `signoff-06` on `0617528`, the same layout with its GDS
+streamed without header dates). The top was built again on the slice's final
+views, with its setup repair judged in the functional mode
+(`runs/top-route-05.rst`). Its route repair was stopped to give the machine to
+a trial of a slice RTL change, so the top's sign-off run of this pass
+(`signoff-07`) judged its detailed route without route repair or timing ECO:
+setup -143.0 ps and hold -35.1 ps remain, with slew, IR drop on VSS, one
+routing marker and the clocks; `signoff/pending` lists each miss. The top's
+worst paths enter the slices' `cmd_ready` and `seg_data` pins, whose clocks
+stand up to 38 ps ahead of the top's registers at SS. `make signoff` has not
+yet run from end to end. The RTL is frozen (section RTL freeze).
 
 ## Targets and results
 
@@ -36,10 +38,8 @@ Figures name the commit and the run that made them; the runs are recorded in
 `runs/` and their table is `runs/runs.rst`. Sign-off figures are from
 `signoff run` on the routed layout with extracted parasitics. The SRAMs have a
 typical view only, so every figure that passes through one is an estimate. The
-top's sign-off figures (`signoff-03`) rest on the slice's timing view from
-after its clock tree (placement parasitics), so they are estimates too; from
-this pass on, the slice's views are written from its final layout with
-extracted wires.
+top's sign-off figures of `signoff-07` rest on the slice's views written from
+its final layout with extracted wires (`signoff-05`).
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
@@ -51,21 +51,21 @@ extracted wires.
 | top size | about 14,000 cells of its own | 20,927 at synthesis | `93846a4`, top-route-03 | over the estimate, reported |
 | setup slack, slice | 0 at SS, both modes | +9.4 ps at SS (func), +3,893 ps (shift, 5 ns); +184.2 ps at TT | `71e86e9`, signoff-05 | met |
 | hold slack, slice | 0 at SS, TT and FF | +0.3 ps at FF, +4.4 ps at SS, +5.2 ps at TT | `71e86e9`, signoff-05 | met, with 0.3 ps of margin |
-| setup and hold, top | 0 | setup -181.6 ps at SS (894 endpoints, in `u_tree`); hold -102.3 ps at FF (1,910 endpoints, most on the channel ports into the slices) | `9181042`, signoff-03 | open |
-| cross-level clock skew | within 5% of the period (47 ps) | 56.8 ps at FF, 55.1 ps at SS (slice clock pins 326 to 435 ps at SS) on the final layouts; the trunks rebalanced on routed estimates predict at most 37.4 ps (`f24400e`, top-route-04, not yet measured on a routed top) | `9181042`, clock report | open |
+| setup and hold, top | 0 | setup -143.0 ps at SS (406 endpoints; `u_split/seg_data` into slice 3 and the `pcN_cmd_ready` ports into the slices); hold -35.1 ps at FF (230 endpoints); detailed route without route repair | `0617528`, signoff-07 | open |
+| cross-level clock skew | within 5% of the period (47 ps) | 40.1 ps at FF, 23.8 ps at SS (slice 2), on the top's detailed route with extracted wires | `0617528`, top-route-05, `make clock-report` | met |
 | slice routing | no violation, no overflow | 3 global-route overflows, clean after seven detailed rounds; after route repair a clean detailed route; no router violation at sign-off | `71e86e9`, slice-route-03, signoff-05 | met in detailed routing; overflow reported |
-| top routing | no violation, no overflow | 61 overflowing gcells (45 in macro channels, beside slice 0), one spacing violation after twenty detailed rounds | `93846a4`, top-route-03 | open |
+| top routing | no violation, no overflow | 55 overflows at the first global route; 37 overflowing gcells after repair, 20 of them in macro channels beside slice 0; one M2 spacing marker after twenty detailed rounds, not at a macro pin | `0617528`, top-route-05, `make route-report`, signoff-07 | open |
 | slice utilization | 52% | 54.9% routed (51.0% placed) | `71e86e9`, signoff-05 | met, within 3 points |
-| top logic utilization | 54% | 53.9% placed (west leg), with the port band's 4,515 cells counted apart | `f24400e`, top-route-04 | met at placement |
+| top logic utilization | 54% | 53.1% routed, by `make targets` | `0617528`, top of signoff-07 | met |
 | channels between slices | at most 12 um | 10.044 um | top-place-01 | met |
-| SLVT share | at most 25% of cells | 1.8% slice, 3.5% top | slice-route-03, top-route-03 | met |
-| IR drop, sum of levels | at most 3% per rail | slice 0.57% (its share 0.6%); top 3.48% VDD and 1.23% VSS fed from the bumps (36.4% and 35.1% fed from the east-edge pins) | `be62a8d`, `signoff --only ir` on the top of `9181042` | open: the top's VDD is over, in the first row above the slices |
-| DRC and LVS, slice | clean | clean | `71e86e9`, signoff-05 | met |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass; frozen, antenna, rebuilt, levels, goals, faults and record not applicable | `71e86e9`, signoff-05 | met |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (gatesim, LVS, DRC, equiv, rtl, structure, crossings, bench, coverage, mutants, power, timing constraints among them); parasitics, electrical, slack, routing, IR, clocks and levels fail, each listed in `signoff/pending` | `9181042`, signoff-03 | open |
-| flat timing across the hierarchy | 0 | fails: 8,688 channel nets have no parasitics; worst setup -229.9 ps at SS, worst hold -118.6 ps at SS | `9181042`, `make flat-sta` | open |
-| scan shift through every chain | every chain shifts | both slice chains (3,966 flops each) and the top's nine chains (39,069 flops) shift with no mismatch on the final netlists | `93846a4` | met |
-| four-state simulation | no control output unknown after reset | 262 cycles with no control output unknown, on the RTL and on the final netlists of both levels | `93846a4` | met |
+| SLVT share | at most 25% of cells | 1.89% slice, 4.03% top | `0617528`, `make targets` on the top of signoff-07 | met |
+| IR drop, sum of levels | at most 3% per rail | VDD 0.569% slice + 2.396% top = 2.965%; VSS 0.538% + 2.814% = 3.352%, fed from the bumps | `0617528`, `make targets` on signoff-06 and signoff-07 | open: VSS, worst inside slice 2's outline |
+| DRC and LVS, slice | clean | clean | `71e86e9`, signoff-05; `0617528`, signoff-06 | met |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass; frozen, antenna, rebuilt, levels, goals, faults and record not applicable | `71e86e9`, signoff-05; `0617528`, signoff-06 (the same layout, GDS without dates) | met |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass (DRC, LVS, gatesim, equiv, rtl, structure, crossings, bench, coverage, mutants, power, grid, placement among them); slack, electrical, IR, routing and clocks open; the constraint audit (sdc, exceptions, constrained) timed out at 60 minutes; parasitics and levels failed only on stale pending rows (removed); not recorded | `0617528`, signoff-07, on the detailed route without route repair | open |
+| flat timing across the hierarchy | 0 | every net annotated; setup -209.2 ps at SS (func), hold -38.9 ps at SS and -35.1 ps at FF | `0617528`, `make flat-sta` on the top of signoff-07 | open |
+| scan shift through every chain | every chain shifts | both slice chains (3,966 flops each) and the top's nine chains (39,069 flops) shift with no mismatch on the final netlists | `0617528`, `make scan-sim` on the top of signoff-07 | met |
+| four-state simulation | no control output unknown after reset | 262 cycles with no control output unknown, on the RTL and on the synthesized netlists (`make xcheck`) | `0617528` | met |
 | outline | about 478 x 222 um | 534.006 x 264.924 um, with a 12-row port band under the slices | `f24400e`, top-route-04 | larger: the slice is 123.9 x 148.2 um |
 
 ## RTL freeze
