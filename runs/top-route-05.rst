@@ -57,7 +57,7 @@ route repair   functional setup -144.6 ps on the routed layout (the worst
 
 The route repair stage was stopped in its fresh detailed route (round 3,
 1,784 violations) to give the machine to the slice trial below; no top of this
-pass has route repair, timing ECO or a final stage of the flow.
+pass went through route repair or the timing ECO.
 
 Run ``signoff-07`` (top)
 ------------------------
@@ -66,7 +66,7 @@ Run ``signoff-07`` (top)
 ``runs/signoff.csv``) on the detailed route of ``top-route-05`` with the final
 stage's fill, netlist and DEF (``flow/lib/final.tcl`` run on that database) and
 its GDS streamed by ``scripts/stream_gds.py``, beside the route repair and the
-slice trial; 2 h 41 min, 10.2 GB at its peak. SIGNOFF FAIL: 19 checks pass,
+slice trial; 2 h 41 min, its largest process 10.2 GB. SIGNOFF FAIL: 19 checks pass,
 among them DRC, LVS, gatesim, equiv, bench, coverage, mutants, power and the
 grid. ``parasitics`` and ``levels`` pass every item and fail only on their
 stale pending rows, which are removed; ``record`` fails because the run was
