@@ -44,6 +44,8 @@ ir-trial        0617528 *  gve_top    sign-off IR    \-        \-        \-     
 top-route-07    b318a51    gve_top    timing ECO     -23.0     \-        +3.7     67        1       72.6% [16]
 signoff-09      b318a51    gve_top    timing ECO     -98.6     \-        +3.1     \-        \-      [17]
 signoff-10      1b59b19    gve_slice  timing ECO     +9.4      0         +0.3     \-        0       44,737, 54.9% [18]
+signoff-11      38a094e    gve_slice  timing ECO     +9.4      0         +0.3     \-        0       44,737, 54.9% [19]
+signoff-11      38a094e    gve_top    timing ECO     -98.6     -3,735    +3.1     69        1       [20]
 ==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
 
 From ``slice-cts-01`` on, slack and hold are with the built tree and placement
@@ -101,6 +103,14 @@ its report was lost with the machine before its other figures were read.
 equal those of ``signoff-05``. Records of [16] to [18] are in
 ``top-route-07``.
 
+[19] ``make signoff`` from an empty build folder on ``38a094e``, from end
+to end: the slice built again and signed off, its recorded figures equal to
+``signoff-05``'s. [20] The top built by the same run, its layout and
+recorded figures equal to ``top-route-07``'s and ``signoff-09``'s; TNS is
+sign-off's sum over the 54 missing endpoints, overflow the global-route
+stage's after repair (``make route-report`` pointed at that stage), DRC the
+router's one marker. Records of [19] and [20] are in ``signoff-11``.
+
 A star marks RTL of that commit run with flow scripts from before they were
 committed.
 
@@ -142,6 +152,8 @@ The records in this folder, by title:
   denser M8 and M9 grid.
 - Top routing, sixth pass: the notch's corner kept clear, an incremental
   route repair, and the recorded sign-off of the final layout.
+- make signoff from end to end: both levels from an empty build folder,
+  their sign-off runs, the own checks and the top's worst path.
 
 The pictures in ``runs/pictures`` are drawn by ``make pictures`` from the
 placed databases (``scripts/layout_boxes.tcl`` and

@@ -52,8 +52,9 @@ route repair   on the extracted detailed route the slices stood +4.0,
                setup repair resized 302 cells and cloned 14; 912 hold
                buffers; 32,802 cells locked, 1,771 nets rerouted; detailed
                route 20 rounds in 24 minutes, **1 marker** left
-timing ECO     418 threshold-voltage swaps for setup (54 endpoints left,
-               all within 9 ps in the flow's timing), 5 for hold
+timing ECO     418 threshold-voltage swaps for setup (54 endpoints left
+               under its 9 ps margin; its report: WNS -102.6 ps, see
+               ``signoff-11``), 5 for hold
 final          72.6% of the core with macros and fill; cells 98.6% RVT,
                0.4% LVT, 1.0% SLVT; 7,341 scan flops at the top
 =============  ==========================================================
@@ -92,9 +93,10 @@ wrote (``runs/signoff.csv``, commit ``c2363c1``):
 
 The verdict is a SIGNOFF FAIL (lvs and ir had failed). The per-item
 figures of slack, lvs, ir, electrical and routing were not read before the
-report was lost. Setup at sign-off (-98.6 ps) is much worse than the flow's
-own timing after the ECO (54 endpoints within 9 ps); the cause was not
-measured.
+report was lost. Setup at sign-off (-98.6 ps) was first read here as much
+worse than the flow's own timing after the ECO; the record of
+``signoff-11`` corrects this: the flow's report after the ECO reads -102.6
+ps on the same path.
 
 Own checks on this top
 ----------------------
@@ -143,6 +145,4 @@ Next
   of about 70 minutes); start it first in a session.
 - Notch obstruction edges on the gcell grid.
 - The timing ECO must leave clock cells' threshold voltage alone.
-- The gap between the flow's setup timing after the ECO and sign-off's
-  -98.6 ps.
 - The route report's comparison after an incremental global route.

@@ -19,21 +19,20 @@ buffers in the band under the slices), the notch in dark grey and the bus
 channel in light grey.
 
 **Status: revision A, sixth pass through routing. The slice is signed off;
-the top is not.** The slice passes `signoff run` (`signoff-05`, commit
-`71e86e9`, and `signoff-06` on `0617528`, the same layout with its GDS
-streamed without header dates). The top's sixth pass (`runs/top-route-07.rst`,
-files of `b318a51`) keeps rows clear of the notch's inner corner, where every
-router marker of the fifth pass lay, and repairs the routed layout
-incrementally: its first detailed route ended clean after eight rounds, and
-the route repair's left one M2 spacing marker against the notch's
-obstruction. Its recorded sign-off run (`signoff-09`) reads setup -98.6 ps at
-SS and hold +3.1 ps, and fails on lvs and IR; the machine was replaced before
-the rest of its report was read, so `signoff/pending` names those items
-without figures where they were not read. `make signoff` has not yet run
-from end to end: from an empty build folder it takes about five hours. Its
-first half ran on a new machine (`signoff-10`, commit `1b59b19`): the slice
-built again from nothing and passed `signoff run` with the same recorded
-figures as `signoff-05`. The RTL is frozen (section RTL freeze).
+the top is not.** `make signoff` has run from end to end (`signoff-11`,
+commit `38a094e`, `runs/signoff-11.rst`): from an empty build folder it
+built both levels to GDS in about four hours, signed the slice off again
+(SIGNOFF PASS, the same recorded figures as `signoff-05`), ran the top's
+sign-off and the own checks. The top's layout and recorded figures repeat
+`top-route-07` and `signoff-09`. The top's sign-off is a SIGNOFF FAIL: ir,
+drc and lvs failed only on pending rows that had nothing left to fail under
+(the rows are removed; lvs and ir then pass alone on the same layout, the IR
+drop 1.905% on VDD and 2.237% on VSS), and four checks stay open: setup
+-98.6 ps at SS, all on one input (`vu_res_ready` into `u_resbuf`'s output
+registers, whose select tree starts 55 um from them), slew and the `pc`
+ports' missing buffers (electrical), port skew 48.0 ps against 47.15 and
+clock slew 64.4 ps against 60 (clocks), and one M2 marker at the notch
+(routing). The RTL is frozen (section RTL freeze).
 
 ## Targets and results
 
@@ -54,21 +53,22 @@ its final layout with extracted wires (`signoff-05`).
 | top size | about 14,000 cells of its own | 20,927 at synthesis | `93846a4`, top-route-03 | over the estimate, reported |
 | setup slack, slice | 0 at SS, both modes | +9.4 ps at SS (func), +3,893 ps (shift, 5 ns); +184.2 ps at TT | `71e86e9`, signoff-05 | met |
 | hold slack, slice | 0 at SS, TT and FF | +0.3 ps at FF, +4.4 ps at SS, +5.2 ps at TT | `71e86e9`, signoff-05 | met, with 0.3 ps of margin |
-| setup and hold, top | 0 | setup -98.6 ps at SS, hold +3.1 ps, after route repair and the timing ECO (the endpoints were not read before the report was lost); on the detailed route without route repair, setup -64.6 ps and hold -29.7 ps (`ec6c12b`, signoff-08) | `b318a51`, top-route-07, signoff-09 | open: setup; hold met |
-| cross-level clock skew | within 5% of the period (47 ps) | 17.5 ps at SS (slice 2), 25.4 ps at FF (slice 1), on the top's final layout with extracted wires; the slice measured from its clock pin without a port driver, as its views are | `b318a51`, top-route-07, `make clock-report` | met |
+| setup and hold, top | 0 | setup -98.6 ps at SS (func): 54 of 18,081 endpoints miss, 3.735 ns in all, every one `vu_res_ready` into `u_resbuf`'s `vu_res_data` registers (the flow's own report after its timing ECO: -102.6 ps on the same path); hold +3.1 ps | `38a094e`, signoff-11 (the layout of top-route-07; signoff-09 recorded the same figures) | open: setup; hold met |
+| cross-level clock skew | within 5% of the period (47 ps) | 17.5 ps at SS (slice 2), 25.4 ps at FF (slice 1), on the top's final layout with extracted wires; the slice measured from its clock pin without a port driver, as its views are | `38a094e`, signoff-11, `make clock-report` (the same figures as on top-route-07) | met |
 | slice routing | no violation, no overflow | 3 global-route overflows, clean after seven detailed rounds; after route repair a clean detailed route; no router violation at sign-off | `71e86e9`, slice-route-03, signoff-05 | met in detailed routing; overflow reported |
-| top routing | no violation, no overflow | 67 overflows at the first global route; the first detailed route clean after eight rounds; route repair's detailed route 1 marker (M2 spacing to the notch's obstruction at (174.983, 197.55) um), not at a macro pin; `make route-report` could not compare the incremental global route's report with the database and does not measure the top's overflow | `b318a51`, top-route-07, signoff-09 | open |
-| slice utilization | 52% | 54.9% routed (51.0% placed) | `71e86e9`, signoff-05 | met, within 3 points |
-| top logic utilization | 54% | 53.0% routed, by `make targets` | `ec6c12b`, top of signoff-08 | met |
+| top routing | no violation, no overflow | global route after repair: 53 markers on 52 gcells, overflow 69, 43 of the gcells in macro channels (38 in the strip between `u_slice0` and the west leg's `u_vecbuf/u_half1`), by `make route-report` pointed at that stage; the first detailed route clean after eight rounds; route repair's detailed route 1 marker (M2 spacing of `net17221` to the notch's obstruction at (174.992, 197.559) um), not at a macro pin; the route repair's incremental global route reports no overflow, so `make route-report` reads it as not measured | `38a094e`, signoff-11 | open |
+| slice utilization | 52% | 54.9% routed, by `make targets` (51.0% placed) | `38a094e`, signoff-11; `71e86e9`, signoff-05 | met, within 3 points |
+| top logic utilization | 54% | 52.4% routed, by `make targets` | `38a094e`, signoff-11 | met |
 | channels between slices | at most 12 um | 10.044 um | top-place-01 | met |
-| SLVT share | at most 25% of cells | 1.89% slice, 1.72% top | `ec6c12b`, `make targets` on the top of signoff-08 | met |
-| IR drop, sum of levels | at most 3% per rail | VDD 0.569% slice + 2.396% top = 2.965%; VSS 0.538% + 2.814% = 3.352%, fed from the bumps; the denser M8 and M9 grid of `3e26e2c` (estimated at about 2.38% on VSS for the top) is built in top-route-07, where sign-off's ir check fails 1 of its 3 items; its figures were not read before the report was lost, and `make targets` has not run on it | `ec6c12b`, `make targets` on signoff-06 and signoff-08; `b318a51`, signoff-09; estimate in `runs/top-route-06.rst` | open |
+| SLVT share | at most 25% of cells | 1.89% slice, 2.40% top | `38a094e`, `make targets` in signoff-11 | met |
+| IR drop, sum of levels | at most 3% per rail | VDD 0.569% slice + 1.905% top = 2.474%; VSS 0.538% + 2.237% = 2.775%, fed from the bumps, on the denser M8 and M9 grid of `3e26e2c`; estimates, since the SRAMs' power is only what their views state | `38a094e`, `make targets` in signoff-11 | met |
 | DRC and LVS, slice | clean | clean | `71e86e9`, signoff-05; `0617528`, signoff-06 | met |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass; frozen, antenna, rebuilt, levels, goals, faults and record not applicable | `71e86e9`, signoff-05; `0617528`, signoff-06 (the same layout, GDS without dates); `1b59b19`, signoff-10 (built again from an empty build folder by `make signoff`, the same recorded figures) | met |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: lvs (7 of 8 items) and ir (2 of 3) fail; slack, electrical and routing open; lock, size, structure, design, bench, crossings, coverage, equiv, placement, grid, gatesim, parasitics, corners, macros, power, mutants and rtl pass; clocks, drc and the rest were not read before the report was lost; recorded | `b318a51`, top-route-07, signoff-09 | open |
-| flat timing across the hierarchy | 0 | every net annotated; setup -133.5 ps at SS (func; `u_split/seg_data` into slice 3's staging register, against -54.1 ps for that bus through the slice's views at sign-off), hold -23.4 ps at SS and -29.7 ps at FF; shift setup +2,645.5 ps | `ec6c12b`, `make flat-sta` on the top of signoff-08 | open |
-| scan shift through every chain | every chain shifts | both slice chains (3,966 flops each) and the top's nine chains (39,069 flops) shift with no mismatch on the final netlists | `b318a51`, `make scan-sim` on the top of signoff-09 | met |
-| four-state simulation | no control output unknown after reset | 262 cycles with no control output unknown, on the RTL and on the synthesized netlists (`make xcheck`) | `ec6c12b` | met |
+| DRC and LVS, top | clean | lvs 0 of 39,342 nets open, 0 shorts (`--only lvs,ir`, with the stale pending row removed); drc: its 3 judged items pass, on the deck's sample of 292 of 1,458 windows | `38a094e`, signoff-11 | met, DRC on a sample |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass; frozen, antenna, rebuilt, levels, goals, faults and record not applicable | `71e86e9`, signoff-05; `0617528`, signoff-06 (the same layout, GDS without dates); `1b59b19`, signoff-10, and `38a094e`, signoff-11 (built again from an empty build folder by `make signoff`, the same recorded figures) | met |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; ir, drc and lvs failed only on pending rows with nothing left under them (rows removed; `--only lvs,ir` then passed both on the same layout); open: slack, electrical (slew up to 0.458 ns against 0.32 on 8 pins; 2,061 `pc` ports without a buffer), clocks (port skew 48.0 ps against 47.15; clock slew 64.4 ps against 60 on 3 pins), routing (1 marker); recorded | `38a094e`, signoff-11 | open |
+| flat timing across the hierarchy | 0 | every net annotated; setup -120.6 ps at SS (func; `vu_res_ready` into `u_resbuf/vu_res_data[19]`, the path that sign-off reads at -98.6 ps), +68.6 ps at FF; hold -16.6 ps at SS (`u_slice2/u_sched0/skid_full`) and -12.2 ps at FF (`u_slice3/u_accum1/data_q[24]`, TNS -517.1 ps); shift setup +2,693.8 ps | `38a094e`, `make flat-sta` in signoff-11 | open |
+| scan shift through every chain | every chain shifts | both slice chains (3,966 flops each) and the top's nine chains (39,069 flops) shift with no mismatch on the final netlists | `38a094e`, `make scan-sim` in signoff-11 | met |
+| four-state simulation | no control output unknown after reset | 262 cycles with no control output unknown, on the RTL and on the synthesized netlists (`make xcheck`) | `38a094e`, signoff-11 | met |
 | outline | about 478 x 222 um | 534.006 x 264.924 um, with a 12-row port band under the slices | `f24400e`, top-route-04 | larger: the slice is 123.9 x 148.2 um |
 
 ## RTL freeze
