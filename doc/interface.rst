@@ -347,3 +347,85 @@ timing values, and their results still leave on the vector port.
 No port accepts a transfer while the logic behind it is in reset: ``vu_vec_ready``, ``vu_res_valid``,
 ``pcN_cmd_valid``, ``axi_awready``, ``axi_wready``, ``axi_arready``,
 ``axi_bvalid`` and ``axi_rvalid`` are low.
+
+Revision B
+----------
+
+Revision B lets a tile end on any row, so you no longer pad R to a multiple of
+eight, and the pad rows of the tile's last group may hold anything in the
+banks. The engine still reads and adds all eight lanes of that group, and it
+marks the lanes beyond R invalid. The ranges of R and C, the descriptor
+registers, the command encoding and the weight layout are the same in both
+revisions, and every other rule of this document holds for both.
+
+Lane-valid bits
+~~~~~~~~~~~~~~~
+
+Let ``m = R mod 8``. When ``m`` is not 0, the tile's last result entry
+(entry ``G - 1``) has lanes 0 to ``m - 1`` valid and lanes ``m`` to 7 invalid.
+Every other entry of the tile, and the last entry of a tile whose R is a
+multiple of eight, has all eight lanes valid. A lane whose bit is 0 carries no
+defined value, so you must not check it.
+
+========  ===============================================
+``m``     ``vu_res_lane_valid`` of entry ``G - 1``
+========  ===============================================
+0         ``8'b1111_1111``
+1         ``8'b0000_0001``
+2         ``8'b0000_0011``
+3         ``8'b0000_0111``
+4         ``8'b0000_1111``
+5         ``8'b0001_1111``
+6         ``8'b0011_1111``
+7         ``8'b0111_1111``
+========  ===============================================
+
+The bits leave with the entry, in the cycle in which ``vu_res_valid`` is high,
+and the result latency and read rate are those of revision A.
+
+Ports and registers
+~~~~~~~~~~~~~~~~~~~
+
+No port or register is added or removed. These change their meaning:
+
+=============================  =================================  ==============================================
+port or register               revision A                         revision B
+=============================  =================================  ==============================================
+DESC_SHAPE [26:16], rows R     a multiple of eight, padded by     any R in the range of the data model
+                               you
+``vu_res_lane_valid``          ``8'hFF`` on every entry           as in the table above
+``tile_rows`` [2:0] (slice)    stored with the descriptor only    select the valid lanes of the slice's last
+                                                                  group
+``res_lane_valid`` (slice)     ``8'hFF`` with every result        lanes ``tile_rows[2:0]`` to 7 cleared with the
+                                                                  slice's last group, when ``tile_rows[2:0]`` is
+                                                                  not 0
+=============================  =================================  ==============================================
+
+The slice's last group is the one that it sends with ``res_group`` equal to
+``tile_groups - 1``. In K tiles every slice receives R and clears the same
+lanes, and the tree, which ANDs the four slices' bits, gives the table above.
+In V tiles only the slice that holds group ``G - 1`` receives a row count with
+nonzero low bits, so it alone clears lanes, and the result buffer keeps the
+bits of entry ``G - 1`` by address. Inside the slice, the last beat of the last
+group writes only the valid lanes into the accumulator, which is not seen at
+any port ("Haven-GVE specification", section Revision B).
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+Each tile's lane-valid bits come from its own row count, also where tiles
+overlap in a slice:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - requests
+     - outcome
+   * - a tile's last group is still in flight when the slice takes the next
+       tile's descriptor
+     - the last group takes the low bits of its own tile, and the next tile
+       those of its own
+   * - a core reset while a tile runs
+     - the tiles that run after the reset take the low bits of their own row
+       counts, whatever the lost tile held
