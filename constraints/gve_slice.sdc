@@ -37,10 +37,13 @@ set north_outputs [get_ports {tile_ready seg_ready res_valid res_data res_lane_v
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Channel ports pass straight through to the top's pc ports and take their 377 ps
-set_input_delay {*}$outside -max 377 $channel_inputs
-set_input_delay {*}$outside -min 0 $channel_inputs
-set_output_delay {*}$outside -max 377 $channel_outputs
+# Channel ports meet the top's pc ports through a buffer in the top's port band, so they take the
+# top's 377 ps and the band's 25 ps. Inputs also hold 30 ps past the slice's own reference: at the
+# top the reference register's early clock and the capturing register's late clock both run through
+# the top's trunk, which the slice alone does not see.
+set_input_delay {*}$outside -max 402 $channel_inputs
+set_input_delay {*}$outside -min -30 $channel_inputs
+set_output_delay {*}$outside -max 402 $channel_outputs
 set_output_delay {*}$outside -min 0 $channel_outputs
 
 # North ports face top registers across the bus channel, up to 300 um away for slices 2 and 3. The top's

@@ -771,14 +771,15 @@ The top's port budgets are the specification's limits of section Targets. The
 ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF (``pcN_`` and
 ``axi_``) or 10 fF (``vu_``).
 
-The slice's budgets are derived from the top's. Its south pins lie on the die
-edge and are the top's channel pins, so they carry the top's 377 ps unchanged.
-Its north pins meet the top's registers across the bus channel. The top's part
-of such a path is its register's clock-to-output and the wire with repeaters,
-up to about 300 um, for an input, or the wire and its register's setup for an
-output. These figures are estimates from the SS Liberty views and the
-platform's M6 resistance and capacitance (11.9 ohm and 0.18 fF per um), for two
-``BUFx6f`` repeaters over 300 um:
+The slice's budgets are derived from the top's. Its south pins meet the top's
+channel pins across the top's port band, about 5.2 um high, through one
+``BUFx4_ASAP7_75t_R`` of the top's that stands in the band straight above its
+pin. Its north pins meet the top's registers across the bus channel. The top's
+part of such a path is its register's clock-to-output and the wire with
+repeaters, up to about 300 um, for an input, or the wire and its register's
+setup for an output. These figures are estimates from the SS Liberty views and
+the platform's M6 resistance and capacitance (11.9 ohm and 0.18 fF per um), for
+two ``BUFx6f`` repeaters over 300 um:
 
 ===============================================  ========
 item                                             ps
@@ -790,18 +791,44 @@ top register setup                               55
 
 With the 5% derate the top's part is about 245 ps for an input and 230 ps
 for an output. The budget gives it 300 ps, which leaves room for via stacks,
-detours and a wire longer than the estimate:
+detours and a wire longer than the estimate.
+
+The band's share of a channel path is the port's wire, the band buffer and the
+wire on to the slice pin. On the routed top of ``top-route-05``, where every
+channel input still had its band buffer, these took up to 17.2 ps at SS with
+the derate (``pc7_cmd_ready``). The slice's channel budget adds 25 ps for the
+band to the top's 377 ps, in and out, which also covers a hold buffer's
+worth of detour in the band.
+
+Hold at the channel inputs needs a margin of its own. At the top the port's
+reference register and the slice's capturing register are both clocked
+through the top's trunk (about 410 ps at SS and 240 ps at FF), and the hold
+check takes the reference register early and the capturing register late,
+so the 5% derate opens about a tenth of the trunk between them. The slice
+alone sees none of this. On the layout of ``signoff-11``, flat timing read the
+same paths 59.9 ps worse than the slice alone at SS (``pc4_cmd_ready`` into
+``u_sched0/skid_full``, +43.3 ps alone, -16.6 ps flat) and 35.8 ps worse at FF
+(``pc7_rdata[24]`` into ``u_accum1/data_q[24]``, +23.6 ps alone, -12.2 ps
+flat). The band buffer's own minimum delay, about 12 ps at SS and 8 ps at
+FF, leaves about 47 ps to cover at SS and 28 ps at FF. The slice's constraints
+give one minimum delay to both corners, so the channel inputs take -30 ps,
+which the FF corner needs. At SS the same paths are about 1.8 times slower,
+so they meet the 47 ps with that constraint, and flat timing confirms it. A
+minimum delay of -50 ps, the SS figure, was tried first: the slice's hold
+repair then sized its buffers for FF, and the channel inputs missed setup by
+up to 121.6 ps at SS at global route. The north inputs keep 0 ps, since the
+top's registers and wires ahead of them give more than that margin.
 
 ==================================================  =========  =========  =====================
 slice ports                                         input      output     left to the slice
 ==================================================  =========  =========  =====================
-``pc0_``, ``pc1_`` (south)                          377 ps     377 ps     538 ps
+``pc0_``, ``pc1_`` (south)                          402 ps     402 ps     513 ps
 ``tile_``, ``cfg_``, ``seg_``, ``res_`` (north)     300 ps     300 ps     615 ps
 ==================================================  =========  =========  =====================
 
 What is left to the slice is the period less the uncertainty and the outside
-delay. The minimum delays are 0 ps at both levels, so each level repairs
-hold at its own ports.
+delay. Apart from the channel inputs' hold margin, the minimum delays are 0
+ps at both levels, so each level repairs hold at its own ports.
 
 Scan
 ====

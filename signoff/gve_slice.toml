@@ -20,12 +20,13 @@ name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
 
 # Port budgets
-# The channel ports are the top's pc ports and carry their 377 ps. The north ports face top registers
-# across the bus channel; the specification's section on port budgets derives their 300 ps.
+# The channel ports meet the top's pc ports through the top's port band, and carry the top's 377 ps
+# and the band's 25 ps. The north ports face top registers across the bus channel. The
+# specification's section on port budgets derives both.
 [[timing.port]]
 name = "pc*"
-input_ns = [0.0, 0.377]
-output_ns = [0.0, 0.377]
+input_ns = [0.0, 0.402]
+output_ns = [0.0, 0.402]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -62,3 +62,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_beats_per_cycle"
 min = 7.6
+
+[[goal]]
+figure = "die_area_um2"
+max = 141900

@@ -40,6 +40,7 @@ report_timing $report_file 10
 allow_repair_flavors
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -setup_margin 5
+join_fence_hold_buffers
 detailed_placement
 optimize_mirroring
 check_placement

@@ -164,3 +164,51 @@ proc make_fence {name insts box} {
     }
     return $region
 }
+
+# Add the hold buffers between a fenced group's cells and its ports to the group
+# Hold repair leaves its buffers in no group, so legalization put those of the slice's port band
+# outside the fence, along its edge, where their wires overflowed the router. A chain of hold
+# buffers joins the group when every other cell on its nets belongs to it.
+proc join_fence_hold_buffers {} {
+    set block [ord::get_db_block]
+    set joined 0
+    set seen [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || ![string match hold* [$inst getName]] || [dict exists $seen [$inst getName]]} {
+            continue
+        }
+        set chain {}
+        set groups [dict create]
+        set open [list $inst]
+        dict set seen [$inst getName] 1
+        while {[llength $open]} {
+            set cell [lindex $open 0]
+            set open [lrange $open 1 end]
+            lappend chain $cell
+            foreach iterm [$cell getITerms] {
+                if {(![$iterm isInputSignal] && ![$iterm isOutputSignal]) || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach other [[$iterm getNet] getITerms] {
+                    set neighbour [$other getInst]
+                    if {[$neighbour getGroup] eq "NULL" && [string match hold* [$neighbour getName]]} {
+                        if {![dict exists $seen [$neighbour getName]]} {
+                            dict set seen [$neighbour getName] 1
+                            lappend open $neighbour
+                        }
+                    } elseif {$neighbour ne $cell} {
+                        dict set groups [$neighbour getGroup] 1
+                    }
+                }
+            }
+        }
+        if {[dict size $groups] == 1 && [lindex [dict keys $groups] 0] ne "NULL"} {
+            set group [lindex [dict keys $groups] 0]
+            foreach cell $chain {
+                $group addInst $cell
+                incr joined
+            }
+        }
+    }
+    puts "floorplan: $joined hold buffers joined their fences"
+}

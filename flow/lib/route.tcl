@@ -13,6 +13,7 @@ repair_design
 allow_repair_flavors
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -setup_margin 5
+join_fence_hold_buffers
 detailed_placement
 check_placement
 

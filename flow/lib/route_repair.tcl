@@ -41,6 +41,7 @@ repair_design -slew_margin 20 -cap_margin 20
 allow_repair_flavors
 repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 12 -setup_margin 10
+join_fence_hold_buffers
 detailed_placement
 
 # Route again
@@ -51,7 +52,9 @@ foreach net [$design getNets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -congestion_iterations 10 -allow_congestion \
+# The route that detailed routing follows must end without overflow, so the router gets more rounds
+# than the global-route stage's estimate.
+global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file build/$block/reports/congestion_route_repair.rpt
 detailed_route -output_drc build/$block/reports/route_repair_drc.rpt -droute_end_iter 19 -save_guide_updates -verbose 1
 report_stage $report_file

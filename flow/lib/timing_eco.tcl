@@ -163,45 +163,12 @@ proc fits_access_points {inst twin} {
     return 1
 }
 
-# The clock buffer that drives ENDPOINT's instance alone, or ""
-# Each SRAM hangs on the register tree by a buffer of its own, so a faster flavour of that buffer
-# clocks the SRAM earlier and mends hold at its inputs without touching any other register.
-proc dedicated_clock_buffer {end} {
-    set clock_path [$end target_clk_path]
-    if {$clock_path eq "NULL" || $clock_path eq ""} {
-        return ""
-    }
-    # The path lists its pins from the capturing clock pin back to the clock's source
-    set pins [$clock_path pins]
-    if {[llength $pins] < 2} {
-        return ""
-    }
-    set sink [sta::sta_to_db_inst [[lindex $pins 0] instance]]
-    set driver [sta::sta_to_db_inst [[lindex $pins 1] instance]]
-    if {$sink ne [sta::sta_to_db_inst [[$end pin] instance]]} {
-        return ""
-    }
-    if {$driver eq "NULL" || $sink eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-        return ""
-    }
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isOutputSignal]} {
-            foreach load [[$iterm getNet] getITerms] {
-                if {[$load isInputSignal] && [$load getInst] ne $sink} {
-                    return ""
-                }
-            }
-        }
-    }
-    return [list $driver [[lindex $pins 1] instance]]
-}
-
 # Mend the failing hold paths
 # A buffer ECO on this layout stopped twice in detailed routing on a neighbour's pin with no access
 # point left (DRT-1231), so hold is mended in place: each data cell on the worst path to a failing
-# endpoint at FF moves to its slower twin, and a clock buffer that drives the capturing instance
-# alone moves one flavour faster, in rounds. A change stays only if the worst setup slack stays above
-# the margin (or what it already was) and the worst hold slack does not fall.
+# endpoint at FF moves to its slower twin, in rounds. Clock cells keep their flavour, since flops and
+# clock buffers are RVT. A change stays only if the worst setup slack stays above the margin (or what
+# it already was) and the worst hold slack does not fall.
 set hold_margin 2.0
 set setup_floor [expr {min($setup_margin, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
 set slowed 0
@@ -221,14 +188,6 @@ for {set round 0} {$round < 4} {incr round} {
             set twin [slower_twin [$inst getMaster]]
             if {$twin ne "" && [fits_access_points $inst $twin]} {
                 dict set chosen [$inst getName] [list [$pin instance] $twin]
-            }
-        }
-        set buffer [dedicated_clock_buffer $end]
-        if {$buffer ne ""} {
-            lassign $buffer inst sta_inst
-            set twin [faster_twin [$inst getMaster]]
-            if {$twin ne ""} {
-                dict set chosen [$inst getName] [list $sta_inst $twin]
             }
         }
     }
