@@ -15,8 +15,10 @@ set detached [detach_macro_clocks $macros]
 set slice_pins [lmap item [detach_macro_clocks gve_slice] {lindex $item 0}]
 
 # Build the clk and axi_clk trees
+# Leaves drive at most 16 sinks within 40 um. With the builder's defaults a leaf of u_split's
+# registers slewed 64.4 ps at TT on top-route-07, against 60.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-    -sink_clustering_enable -apply_ndr none
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 -apply_ndr none
 attach_macro_clocks $detached
 
 # Move far sinks to their nearest leaf

@@ -87,8 +87,12 @@ set band_height [expr {($band_rows + 1) * 0.27}]
 set slice_y [expr {ceil(($band_height + 0.54 + $macro_halo) / 0.576) * 0.576}]
 set slice_top [expr {$slice_y + $slice_height}]
 set die_height [expr {$slice_top + $leg_height}]
-set notch_x $leg_width
-set notch_y [expr {$slice_top + $bus_height}]
+# The notch's edges lie on the global router's grid of 0.57 um cells. On top-route-07 the west edge
+# fell 10 nm inside a cell, which the router counted free, and detailed routing left an M2 spacing
+# marker against the edge there.
+set gcell_size 0.57
+set notch_x [expr {floor($leg_width / $gcell_size) * $gcell_size}]
+set notch_y [expr {ceil(($slice_top + $bus_height) / $gcell_size) * $gcell_size}]
 puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um from (%.3f, %.3f)" $die_width $die_height \
     [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}] $notch_x $notch_y]
 
@@ -112,10 +116,12 @@ foreach inst $slices {
 # Place the SRAMs upright in the west leg
 # An SRAM's pins lie on its west edge in R0, so MY turns them east. The vector buffers stand at the
 # west edge, both facing east. The result buffers face each other across a channel, just west of
-# the tree, which takes the leg's east end at the notch's inner corner.
+# the tree, which takes the leg's east end at the notch's inner corner. They stand 12 rows and a halo
+# below the core's north edge. Centred in the leg on top-route-07, they left 12.7 um above slice 0,
+# where its north pins' wires turn east, and 38 gcells of that strip overflowed at global route.
 set sram_channel 12.0
 set tree_width [expr {ceil($tree_area * $growth / 0.54 / $leg_height)}]
-set sram_y [expr {ceil(($slice_top + ($leg_height - $pin_inset - $sram_height) / 2.0) / 0.048) * 0.048}]
+set sram_y [expr {floor(($die_height - $pin_inset - 12 * 0.27 - $macro_halo - $sram_height) / 0.048) * 0.048}]
 set result_x [expr {$leg_width - $tree_width - 2 * $sram_width - $sram_channel}]
 set sram_columns [list \
     [lindex $vector_buffers 0] [expr {$pin_inset + $macro_halo}] MY \
@@ -192,12 +198,14 @@ proc cut_rows_in {rects} {
 # the rails and the obstruction's edge, and its last 15 rounds (90 of its 136 minutes) were spent
 # there. Rows keep 5.4 um clear of the corner on both sides, from 5.4 um below the notch to 8.1 um
 # above it, and 1.08 um clear of the notch's west edge above that, so that the turning wires have
-# free tracks and no cell pin stands against the obstruction.
+# free tracks and no cell pin stands against the obstruction. The notch's south edge lies on a row
+# boundary, where the rail of the row below would run along the obstruction's edge, so that row goes
+# too.
 set corner_clear 5.4
 set edge_clear 1.08
 set row_cuts [list \
     [list 0 $band_height $die_width [expr {$slice_top + $macro_halo + 0.54}]] \
-    [list $notch_x $notch_y $die_width $die_height] \
+    [list $notch_x [expr {$notch_y - 0.27}] $die_width $die_height] \
     [list [expr {$notch_x - $corner_clear}] [expr {$notch_y - $corner_clear}] \
         [expr {$notch_x + $corner_clear}] [expr {$notch_y + 8.1}]] \
     [list [expr {$notch_x - $edge_clear}] $notch_y $notch_x $die_height]]
@@ -291,8 +299,7 @@ place_pin_row $axi_pins north 10.0 100.0 M5
 place_pin_row $test_pins north 105.0 [expr {$leg_width - 5.0}] M5
 
 # Buffer the ports
-# Every port meets a buffer of the top's own, the channel ports' buffers in the band under the
-# slices. The buffers are left to global placement.
+# Every port meets a buffer of the top's own. The other ports' buffers are left to global placement.
 set unbuffered [dict create]
 foreach inst [$block getInsts] {
     dict set unbuffered [$inst getName] 1
@@ -303,6 +310,82 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus UNPLACED
     }
 }
+
+# Place the channel ports' buffers in the band under their pins
+# The slice's channel budget counts one buffer and the band's wire (section Port budgets), so each
+# buffer stands in the band straight above its pin, fixed, and the power stage keeps it from repair.
+# Buffers are taken in pin order, each into the band row where it lands nearest its pin, past the taps.
+set band_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [um $band_height]} {
+        lappend band_rows [list [$box yMin] [$box xMin] [$box xMax] [$row getSite] [$row getOrient]]
+    }
+}
+set band_rows [lsort -integer -index 0 $band_rows]
+set taps_in_row [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell && [$inst isPlaced]} {
+        set box [$inst getBBox]
+        dict lappend taps_in_row [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set channel_buffers {}
+foreach bterm [$block getBTerms] {
+    if {![string match pc* [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set buffers [lmap iterm [$net getITerms] {$iterm getInst}]
+    if {[llength $buffers] != 1 || [dict exists $unbuffered [[lindex $buffers 0] getName]]} {
+        error "channel port [$bterm getName] has no buffer of its own"
+    }
+    set box [$bterm getBBox]
+    lappend channel_buffers [list [expr {([$box xMin] + [$box xMax]) / 2}] [lindex $buffers 0]]
+}
+set frontier [lmap row $band_rows {lindex $row 1}]
+set largest_move 0
+foreach pair [lsort -integer -index 0 $channel_buffers] {
+    lassign $pair target inst
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    set index 0
+    foreach row $band_rows {
+        lassign $row y x0 x1 site
+        set step [$site getWidth]
+        set x [expr {max([lindex $frontier $index], $target - $width / 2)}]
+        set x [expr {$x0 + (($x - $x0 + $step - 1) / $step) * $step}]
+        set moved 1
+        while {$moved} {
+            set moved 0
+            foreach tap [expr {[dict exists $taps_in_row $y] ? [dict get $taps_in_row $y] : {}}] {
+                lassign $tap tx0 tx1
+                if {$x < $tx1 && $x + $width > $tx0} {
+                    set x [expr {$x0 + (($tx1 - $x0 + $step - 1) / $step) * $step}]
+                    set moved 1
+                }
+            }
+        }
+        if {$x + $width <= $x1} {
+            set move [expr {abs($x + $width / 2 - $target)}]
+            if {$best eq "" || $move < [lindex $best 0]} {
+                set best [list $move $index $x $y [lindex $row 4]]
+            }
+        }
+        incr index
+    }
+    if {$best eq ""} {
+        error "no room in the band for [$inst getName]"
+    }
+    lassign $best move index x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lset frontier $index [expr {$x + $width}]
+    set largest_move [expr {max($largest_move, $move)}]
+}
+puts [format "floorplan: %d channel port buffers in the band, at most %.2f um across from their pins" \
+    [llength $channel_buffers] [expr {$largest_move / double($dbu)}]]
 
 # Check
 require_legal_macros

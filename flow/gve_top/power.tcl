@@ -49,6 +49,16 @@ add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
 
+# Keep the channel ports' buffers from repair
+# They are marked only now, since global_connect passes over a cell that is dont_touch.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match pc* [$bterm getName]]} {
+        foreach iterm [[$bterm getNet] getITerms] {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
+
 # Check
 require_supply {VDD VSS}
 source flow/gve_top/bumps.tcl

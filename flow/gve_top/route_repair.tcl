@@ -88,60 +88,7 @@ set slice_latency [dict create \
     FF [view_clock_latency $slice_views/gve_slice_FF.latency]]
 rebalance_block_trunks $slice_pins $slice_latency eco
 
-# Channel inputs straight to the slices
-# The pc inputs pass through the top to the slice's pins, a few um across the port band, and their
-# budget of 377 ps is the slice's own. The top's port buffer took 17 ps of it at SS: on top-route-05,
-# pc7_cmd_ready missed setup at u_slice3 by 67.4 ps, 17.2 of them in the port and its buffer, and
-# the pc rdata inputs by up to 25.1 ps. Each pc input port whose buffer drives only slice pins now
-# drives them itself; hold repair below buffers any that need it.
 set design [ord::get_db_block]
-set unbuffered 0
-foreach bterm [$design getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || ![regexp {^pc[0-7]_(cmd_ready|rdata_valid|rdata\[[0-9]+\])$} [$bterm getName]]} {
-        continue
-    }
-    set net [$bterm getNet]
-    set loads [$net getITerms]
-    if {[llength $loads] != 1} {
-        continue
-    }
-    set buffer [[lindex $loads 0] getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} {
-        continue
-    }
-    set output [[$buffer findITerm Y] getNet]
-    set sinks [lsearch -all -inline -not -exact [$output getITerms] [$buffer findITerm Y]]
-    if {[llength [$output getBTerms]] || ![llength $sinks]} {
-        continue
-    }
-    set to_slices 1
-    foreach sink $sinks {
-        if {![[[$sink getInst] getMaster] isBlock]} {
-            set to_slices 0
-        }
-    }
-    if {!$to_slices} {
-        continue
-    }
-    foreach wired [list $net $output] {
-        if {[$wired getWire] ne "NULL"} {
-            odb::dbWire_destroy [$wired getWire]
-        }
-    }
-    foreach sink $sinks {
-        $sink disconnect
-        $sink connect $net
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm Y] disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    incr unbuffered
-}
-if {$unbuffered == 0} {
-    error "route repair: no pc input buffer found to remove"
-}
-puts "route repair: $unbuffered pc input ports drive their slice pins directly"
 
 # Pad the early port registers
 # The tree stage padded them on placement estimates; on the extracted wires, any port register of
@@ -169,7 +116,7 @@ puts "route repair: $upsized clock leaf buffers upsized"
 
 # Repair slew and capacitance, setup, then hold at both corners
 # With the slice's margins: the incremental route moves only the changed nets' wires.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 150
 allow_repair_flavors
 repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 12 -setup_margin 10

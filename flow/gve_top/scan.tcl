@@ -32,6 +32,12 @@ for {set chain 0} {$chain < 8} {incr chain} {
 lappend chains [dict create name 8 in {scan_in[8]} out {scan_out[8]} flops [order_by_location $axi_flops]]
 stitch_chains $chains build/$block/scan/stitched.txt
 
+# Buffer the long wires that the chains add
+# A chain's last top flop drives its slice's scan input, up to 320 um away. On top-route-07 a BUFx2
+# drove such a wire to u_slice3 and slewed 0.458 ns at SS.
+estimate_parasitics -placement
+repair_design -max_wire_length 150
+
 # Legalize the new cells
 detailed_placement -max_displacement {100 100}
 check_placement
