@@ -359,6 +359,14 @@ ROUTE_BAD := build/reports/route-bad
 ROUTE_BAD_DB ?= build/gve_slice/detail_place.odb
 
 .PHONY: route-report route-report-bad
+# Placed cells by kind, for the README's size rows
+.PHONY: sizes
+sizes:
+	@mkdir -p build/reports
+	@for level in gve_slice gve_top; do \
+	    LEVEL=$$level ODB=build/$$level/final.odb $(OPENROAD) -exit -no_init scripts/cell_kinds.tcl || exit 1; \
+	done 2>&1 | tee build/reports/sizes.log
+
 route-report:
 	@mkdir -p build/reports
 	$(OPENROAD) -exit -no_init scripts/route_report.tcl 2>&1 | tee build/reports/route_report.log
