@@ -15,6 +15,10 @@ OPENROAD ?= openroad
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 export NUM_THREADS
 
+# A block's flow threads: BLOCK_THREADS, or NUM_THREADS. The thread count is part of each stage's stamp,
+# since a run repeats exactly only at the same count.
+block_threads = $(or $($(1)_THREADS),$(NUM_THREADS))
+
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
@@ -65,14 +69,14 @@ endef
 # Stage rules
 define stage_rules
 build/$(1)/stamps/$(2).stamp: $(4) FORCE
-	$$(call stamp,$(4) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(3).tcl $$($(1)_SDC_FILES) $(5),$(OPENROAD_VERSION) $(NUM_THREADS) $$($(1)_$(2)_CORNERS) $$($(1)_$(2)_TREE))
+	$$(call stamp,$(4) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(3).tcl $$($(1)_SDC_FILES) $(5),$(OPENROAD_VERSION) $(call block_threads,$(1)) $$($(1)_$(2)_CORNERS) $$($(1)_$(2)_TREE))
 
 build/$(1)/$(2).odb: build/$(1)/stamps/$(2).stamp
 	@echo "flow: $(1) $(2)"
 	@mkdir -p build/$(1)/logs
 	BLOCK=$(1) STAGE=$(2) SCRIPT=$(3) INPUT=$(4) OUTPUT=$$@ REPORT=build/$(1)/reports/$(2).rpt SDC=$$($(1)_SDC) \
 	    CORNER="$$(or $$($(1)_$(2)_CORNERS),SS)" TREE_BUILT=$$(or $$($(1)_$(2)_TREE),0) \
-	    $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/stage.tcl 2>&1 | tee build/$(1)/logs/$(2).log
+	    NUM_THREADS=$(call block_threads,$(1)) $(OPENROAD) -exit -no_init -threads $(call block_threads,$(1)) flow/lib/stage.tcl 2>&1 | tee build/$(1)/logs/$(2).log
 
 $(1)-$(2): build/$(1)/$(2).odb
 .PHONY: $(1)-$(2)
@@ -84,7 +88,7 @@ build/$(1)/abstract/$(1)_$(3).lib: build/$(1)/stamps/view_$(3).stamp
 	@mkdir -p build/$(1)/logs
 	BLOCK=$(1) STAGE=view_$(3) SCRIPT=lib/abstract INPUT=build/$(1)/$(2).odb OUTPUT= CORNER=$(3) TIMING_VIEW=1 TREE_BUILT=1 \
 	    REPORT=build/$(1)/reports/view_$(3).rpt SDC=$$($(1)_SDC) \
-	    $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/stage.tcl 2>&1 | tee build/$(1)/logs/view_$(3).log
+	    NUM_THREADS=$(call block_threads,$(1)) $(OPENROAD) -exit -no_init -threads $(call block_threads,$(1)) flow/lib/stage.tcl 2>&1 | tee build/$(1)/logs/view_$(3).log
 
 build/$(1)/stamps/view_$(3).stamp: build/$(1)/$(2).odb FORCE
 	$$(call stamp,build/$(1)/$(2).odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/lib/abstract.tcl $$($(1)_SDC_FILES),$(OPENROAD_VERSION))
@@ -99,7 +103,7 @@ build/$(1)/route_repair.spef: build/$(1)/stamps/extract.stamp
 	@mkdir -p build/$(1)/logs
 	BLOCK=$(1) STAGE=extract SCRIPT=lib/extract INPUT=build/$(1)/route_repair.odb OUTPUT= \
 	    REPORT=build/$(1)/reports/extract.rpt SDC=$$($(1)_SDC) CORNER=SS TREE_BUILT=1 SPEF=$$@.partial \
-	    $(OPENROAD) -exit -no_init -threads $(NUM_THREADS) flow/lib/stage.tcl 2>&1 | tee build/$(1)/logs/extract.log
+	    NUM_THREADS=$(call block_threads,$(1)) $(OPENROAD) -exit -no_init -threads $(call block_threads,$(1)) flow/lib/stage.tcl 2>&1 | tee build/$(1)/logs/extract.log
 	mv $$@.partial $$@
 endef
 
@@ -212,9 +216,9 @@ model:
 # slice's views) and then on the top (whose levels check reads the slice's run), then the project's own
 # scripts. Each step runs even when an earlier one failed, and the target fails if any did;
 # build/signoff/summary.txt lists them. The slice's run takes SLICE_SIGNOFF_JOBS threads beside the
-# top's NUM_THREADS; the top's run has the machine to itself.
+# top's flow; the top's run has the machine to itself.
 SIGNOFF_JOBS ?= 8
-SLICE_SIGNOFF_JOBS ?= 6
+SLICE_SIGNOFF_JOBS ?= 3
 OWN_CHECKS := scan-sim xcheck flat-sta targets route-report clock-report
 
 .PHONY: signoff signoff-steps signoff-gve_slice signoff-gve_top own-checks
