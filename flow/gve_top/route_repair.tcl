@@ -166,7 +166,10 @@ foreach net [$design getNets] {
     }
 }
 puts "route repair: $rerouted nets routed again"
+# The incremental route runs without -allow_congestion, so the router stops with GRT-0232 on any
+# overflow, and the line below records that it ended without.
 global_route -end_incremental -congestion_report_file build/$block/reports/congestion_route_repair.rpt
+puts "route repair: incremental global route of $rerouted nets ended without overflow"
 
 # Route, and route again where a pin lost its access
 # On top-route-06's detailed route, the first trial of this stage stopped in the third round with
