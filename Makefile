@@ -400,6 +400,24 @@ define route_case
 
 endef
 
+# An incremental route repair on a spoiled slice folder: $(1) case, $(2) global-route log, $(3)
+# congestion report or none, $(4) route repair log
+define route_repair_tree
+	$(call route_tree,$(1),$(2),$(3),empty)
+	@ln -s $(abspath $(ROUTE_BAD_DB)) $(ROUTE_BAD)/$(1)/gve_slice/route_repair.odb
+	@cp $(ROUTE_CASES)/$(4) $(ROUTE_BAD)/$(1)/gve_slice/logs/route_repair.log
+	@: > $(ROUTE_BAD)/$(1)/gve_slice/reports/route_repair_drc.rpt
+endef
+
+# Each spoiled route repair must fail the report with its own message
+define route_repair_case
+	$(call route_repair_tree,$(1),$(2),$(3),$(4))
+	@echo "route-report-bad: $(1)"
+	@if $(call route_run,$(1)); then cat $(ROUTE_BAD)/$(1).log; echo "route-report-bad: $(1) passed the report"; exit 1; fi
+	@grep -E '$(5)' $(ROUTE_BAD)/$(1).log || { cat $(ROUTE_BAD)/$(1).log; echo "route-report-bad: $(1) failed without '$(5)'"; exit 1; }
+
+endef
+
 route-report-bad:
 	@test -f $(ROUTE_BAD_DB) || { echo "route-report-bad: $(ROUTE_BAD_DB) is missing"; exit 1; }
 	$(call route_tree,clean,global_route_clean.log,none,empty)
@@ -410,6 +428,13 @@ route-report-bad:
 	$(call route_case,unparsed,global_route_clean.log,none,drc_unparsed.rpt,^route_report: FAIL gve_slice DRC violations at macro pins: not measured$(comma) .*route_drc.rpt line 3 not understood)
 	$(call route_case,missing,global_route_clean.log,none,none,^route_report: FAIL gve_slice DRC violations at macro pins: not measured$(comma) .*route_drc.rpt is missing)
 	$(call route_case,stale,global_route_clean.log,congestion_channel.rpt,empty,^route_report: FAIL gve_slice overflow in macro channels: not measured$(comma) the report disagrees with the log)
+	$(call route_repair_tree,incremental,global_route_clean.log,none,route_repair_incremental.log)
+	@echo "route-report-bad: incremental"
+	@$(call route_run,incremental) || { cat $(ROUTE_BAD)/incremental.log; echo "route-report-bad: the clean incremental case fails"; exit 1; }
+	@grep -E '^route_report: PASS gve_slice overflow in macro channels: 0 of 0 overflowing gcells; incremental route of 1771 nets: no overflow' $(ROUTE_BAD)/incremental.log
+	$(call route_repair_case,unfinished,global_route_clean.log,none,route_repair_unfinished.log,^route_report: FAIL gve_slice overflow in macro channels: not measured$(comma) .*route_repair.log has no line "route repair: incremental global route of N nets ended without overflow")
+	$(call route_repair_case,congested,global_route_clean.log,none,route_repair_congested.log,^route_report: FAIL gve_slice overflow in macro channels: not measured$(comma) .*route_repair.log holds GRT-0232 at line 5)
+	$(call route_repair_case,incremental_channel,global_route_overflow.log,congestion_channel.rpt,route_repair_incremental.log,^route_report: FAIL gve_slice overflow in macro channels: 1 of 8 overflowing gcells; incremental route of 1771 nets)
 	@echo "route-report-bad: every spoiled input failed with its message"
 
 # Clock tree report, from the routed databases or else the clock tree stage's

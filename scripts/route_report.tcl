@@ -133,6 +133,65 @@ proc logged_violations {file} {
     return $count
 }
 
+# Read an incremental route repair from its log
+# A route repair counts as incremental when its log holds either line that only the incremental
+# route prints ("N nets routed again" or "... ended without overflow"). A fresh route prints neither,
+# and the result is then empty.
+proc incremental_route {file} {
+    if {![file exists $file]} {
+        return {}
+    }
+    set handle [open $file]
+    set rerouted ""
+    set ended ""
+    set errors {}
+    set number 0
+    while {[gets $handle line] >= 0} {
+        incr number
+        if {[regexp {GRT-0(118|119|232)\M} $line id]} {
+            lappend errors "$id at line $number"
+        }
+        if {[regexp {^route repair: (\d+) nets routed again\s*$} $line -> rerouted]} {
+            set ended ""
+        }
+        regexp {^route repair: incremental global route of (\d+) nets ended without overflow\s*$} $line -> ended
+    }
+    close $handle
+    if {$rerouted eq "" && $ended eq ""} {
+        return {}
+    }
+
+    # Require a clean end of the incremental route
+    # The route runs without -allow_congestion, so the router stops with an error on any overflow, and
+    # the line after -end_incremental is the only record that it ended.
+    if {[llength $errors]} {
+        return [list 0 "not measured, $file holds [join $errors {, }], so the incremental route stopped"]
+    }
+    if {$ended eq ""} {
+        return [list 0 "not measured, $file has no line \"route repair: incremental global route of N nets\
+            ended without overflow\" after \"$rerouted nets routed again\""]
+    }
+    if {$rerouted ne "" && $rerouted != $ended} {
+        return [list 0 "not measured, $file routed $rerouted nets again but its incremental route ended with $ended"]
+    }
+    return [list 1 "incremental route of $ended nets: no overflow (the router stops on any)"]
+}
+
+# Join the two overflow figures
+proc overflow_verdict {level ok figure incremental} {
+    set target "overflow in macro channels"
+    if {![llength $incremental]} {
+        verdict $level $target $ok $figure
+        return
+    }
+    lassign $incremental routed routed_figure
+    if {!$routed} {
+        verdict $level $target 0 "$routed_figure (global-route stage: $figure)"
+    } else {
+        verdict $level $target $ok "$figure; $routed_figure"
+    }
+}
+
 # Macro boxes and halos, in database units
 proc macros_of {block} {
     set macros {}
@@ -249,18 +308,25 @@ proc bins_of {box size} {
 # Overflow in macro channels
 proc check_congestion {level} {
     global root channel_margin
-    set target "overflow in macro channels"
     set report $root/$level/reports/congestion.rpt
     set log $root/$level/logs/global_route.log
     set database $root/$level/global_route.odb
 
-    # Read the level's last global route
-    # The global routing stage routes again after its repair, and the route repair stage routes the
-    # repaired layout afresh; each writes a report of its own.
+    # Read the global routes that the level's final detailed route followed
+    # The global routing stage routes again after its repair, and the slice's route repair routes the
+    # repaired layout afresh; each writes a report of its own. The top's route repair routes only the
+    # changed nets incrementally, which writes no report and leaves the global-route stage's markers in
+    # the database. Its other nets keep the wires that followed the global-route stage's last route, so
+    # that route is measured, and the incremental one is taken from the log.
     if {[file exists $root/$level/reports/congestion_repaired.rpt]} {
         set report $root/$level/reports/congestion_repaired.rpt
     }
-    if {[file exists $root/$level/route_repair.odb]} {
+    set repair_log $root/$level/logs/route_repair.log
+    set incremental [incremental_route $repair_log]
+    if {[llength $incremental]} {
+        say "$level: route repair was incremental ($repair_log), so its rerouted nets are judged by the log\
+            and the others by the global-route stage"
+    } elseif {[file exists $root/$level/route_repair.odb]} {
         set report $root/$level/reports/congestion_route_repair.rpt
         set log $root/$level/logs/route_repair.log
         set database $root/$level/route_repair.odb
@@ -273,7 +339,7 @@ proc check_congestion {level} {
     }
     say "$level global route: $database, $report, $log"
     if {[catch {open_database $database} db]} {
-        verdict $level $target 0 "not measured, $db"
+        overflow_verdict $level 0 "not measured, $db" $incremental
         return
     }
     set block [[$db getChip] getBlock]
@@ -281,13 +347,12 @@ proc check_congestion {level} {
 
     # Read the report
     # The database keeps the router's last congestion markers and the report is written from them, so
-    # the two must agree. An incremental route rewrites both but prints no congestion table, so the
-    # log only settles the case where the database holds no markers.
+    # the two must agree. The log only settles the case where the database holds no markers.
     lassign [marker_count $db "Global route"] stored capped
     if {![file exists $report]} {
         set markers {}
     } elseif {[catch {read_markers $report} markers]} {
-        verdict $level $target 0 "not measured, $report $markers"
+        overflow_verdict $level 0 "not measured, $report $markers" $incremental
         odb::dbDatabase_destroy $db
         return
     }
@@ -299,7 +364,7 @@ proc check_congestion {level} {
     foreach marker $markers {
         if {![string match {* congestion} [dict get $marker type]] ||
                 ![regexp {^capacity:(\d+) usage:(\d+) overflow:(\d+)$} [dict get $marker comment] -> capacity usage overflow]} {
-            verdict $level $target 0 "not measured, $report line [dict get $marker line] is no congestion marker"
+            overflow_verdict $level 0 "not measured, $report line [dict get $marker line] is no congestion marker" $incremental
             odb::dbDatabase_destroy $db
             return
         }
@@ -315,13 +380,13 @@ proc check_congestion {level} {
             database $stored congestion markers"
         if {[llength $markers] != $stored} {
             set problem [expr {[file exists $report] ? "disagrees with the database (left from an earlier run?)" : "is missing"}]
-            verdict $level $target 0 "not measured, the report $problem"
+            overflow_verdict $level 0 "not measured, the report $problem" $incremental
             odb::dbDatabase_destroy $db
             return
         }
     } else {
         if {[catch {logged_overflow $log} logged]} {
-            verdict $level $target 0 "not measured, the database holds no congestion markers and $logged"
+            overflow_verdict $level 0 "not measured, the database holds no congestion markers and $logged" $incremental
             odb::dbDatabase_destroy $db
             return
         }
@@ -329,7 +394,7 @@ proc check_congestion {level} {
             no congestion markers in the database, log total overflow $logged"
         if {$total != $logged} {
             set problem [expr {[file exists $report] ? "disagrees with the log (left from an earlier run?)" : "is missing"}]
-            verdict $level $target 0 "not measured, the report $problem"
+            overflow_verdict $level 0 "not measured, the report $problem" $incremental
             odb::dbDatabase_destroy $db
             return
         }
@@ -367,10 +432,10 @@ proc check_congestion {level} {
         say "$level: $count overflowing gcells between $name"
     }
     if {$capped && $inside == 0} {
-        verdict $level $target 0 "not measured, the congestion markers were capped, so gcells in channels may be left out"
+        overflow_verdict $level 0 "not measured, the congestion markers were capped, so gcells in channels may be left out" $incremental
     } else {
         set least [expr {$capped ? "at least " : ""}]
-        verdict $level $target [expr {$inside == 0}] "$least$inside of $least[dict size $gcells] overflowing gcells"
+        overflow_verdict $level [expr {$inside == 0}] "$least$inside of $least[dict size $gcells] overflowing gcells" $incremental
     }
     odb::dbDatabase_destroy $db
 }
