@@ -116,12 +116,15 @@ foreach inst $slices {
 # Place the SRAMs upright in the west leg
 # An SRAM's pins lie on its west edge in R0, so MY turns them east. The vector buffers stand at the
 # west edge, both facing east. The result buffers face each other across a channel, just west of
-# the tree, which takes the leg's east end at the notch's inner corner. They stand 12 rows and a halo
-# below the core's north edge. Centred in the leg on top-route-07, they left 12.7 um above slice 0,
+# the tree, which takes the leg's east end at the notch's inner corner. They stand at least 12 rows
+# and a halo below the core's north edge. Centred in the leg on top-route-07, they left 12.7 um above slice 0,
 # where its north pins' wires turn east, and 38 gcells of that strip overflowed at global route.
 set sram_channel 12.0
 set tree_width [expr {ceil($tree_area * $growth / 0.54 / $leg_height)}]
-set sram_y [expr {floor(($die_height - $pin_inset - 12 * 0.27 - $macro_halo - $sram_height) / 0.048) * 0.048}]
+# Their south edges lie on a multiple of 4.56 um, which is on both the M4 pin pitch (0.048) and the
+# global router's cells (0.57): at 174.432 um, 12 nm into a cell, that cell kept 6 horizontal tracks and
+# overflowed in top-trial-08.
+set sram_y [expr {floor(($die_height - $pin_inset - 12 * 0.27 - $macro_halo - $sram_height) / 4.56) * 4.56}]
 set result_x [expr {$leg_width - $tree_width - 2 * $sram_width - $sram_channel}]
 set sram_columns [list \
     [lindex $vector_buffers 0] [expr {$pin_inset + $macro_halo}] MY \
