@@ -66,6 +66,13 @@ synth-$(1): build/synth/$(1)/netlist.v
 .PHONY: synth-$(1)
 endef
 
+# Reports that a stage writes only when it has something to report
+# The global router leaves an earlier run's congestion report in place when it ends without overflow,
+# so each stage removes its own before it runs.
+STAGE_REPORTS_global_route := congestion.rpt congestion_repaired.rpt
+STAGE_REPORTS_detail_route := route_drc.rpt
+STAGE_REPORTS_route_repair := congestion_route_repair.rpt route_repair_drc.rpt
+
 # Stage rules
 define stage_rules
 build/$(1)/stamps/$(2).stamp: $(4) FORCE
@@ -74,6 +81,7 @@ build/$(1)/stamps/$(2).stamp: $(4) FORCE
 build/$(1)/$(2).odb: build/$(1)/stamps/$(2).stamp
 	@echo "flow: $(1) $(2)"
 	@mkdir -p build/$(1)/logs
+	@rm -f $$(addprefix build/$(1)/reports/,$$(STAGE_REPORTS_$(2)))
 	BLOCK=$(1) STAGE=$(2) SCRIPT=$(3) INPUT=$(4) OUTPUT=$$@ REPORT=build/$(1)/reports/$(2).rpt SDC=$$($(1)_SDC) \
 	    CORNER="$$(or $$($(1)_$(2)_CORNERS),SS)" TREE_BUILT=$$(or $$($(1)_$(2)_TREE),0) \
 	    NUM_THREADS=$(call block_threads,$(1)) $(OPENROAD) -exit -no_init -threads $(call block_threads,$(1)) flow/lib/stage.tcl 2>&1 | tee build/$(1)/logs/$(2).log
