@@ -2,7 +2,7 @@
 
 set kinds {logic "scan flops" "clock tree" "taps and endcaps" ties "port buffers" "hold buffers" "other repair"}
 set apart {macros fillers}
-set repair_prefixes {place wire load_slew rebuffer clone}
+set repair_prefixes {place wire load_slew rebuffer clone max_length}
 
 proc say {text} {
     puts "cell_kinds: $text"
@@ -122,7 +122,7 @@ proc cell_kind {inst} {
     }
     # Match synthesized cells
     # The clock stage names the enable gate of two merged clock gates after the inner gate.
-    if {[regexp {^_[0-9]+_$} $leaf] || [string match *_merged_enable $leaf]} {
+    if {[regexp {^_[0-9]+_(?:_near[0-9]+)?$} $leaf] || [string match *_merged_enable $leaf]} {
         return logic
     }
     return ""

@@ -54,7 +54,8 @@ proc faster_twin {master} {
 
 # Speed up the cells of failing setup paths
 # A cell's faster flavour has the same layout but for its implant, so the wires stay as routed. Each
-# data cell on the worst path to a failing endpoint moves one flavour faster, in rounds, until setup
+# data cell on the worst path to a failing endpoint that is not dont_touch (the top's channel port
+# buffers) moves one flavour faster, in rounds, until setup
 # meets the margin or no cell is left to change. The route repair stage's fresh route moved slack
 # by up to 40 ps, so this stage changes no wire and no placement.
 set design [ord::get_db_block]
@@ -69,7 +70,8 @@ for {set round 0} {$round < 8} {incr round} {
     foreach end $ends {
         foreach pin [[$end path] pins] {
             set inst [sta::sta_to_db_inst [$pin instance]]
-            if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
+                || [$inst isDoNotTouch]} {
                 continue
             }
             set sta_cell([$inst getName]) [$pin instance]
@@ -182,7 +184,17 @@ for {set round 0} {$round < 4} {incr round} {
     foreach end $ends {
         foreach pin [[$end path] pins] {
             set inst [sta::sta_to_db_inst [$pin instance]]
-            if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [is_flop $inst] || [string match ICG* [[$inst getMaster] getName]]} {
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [is_flop $inst] || [string match ICG* [[$inst getMaster] getName]]
+                || [$inst isDoNotTouch]} {
+                continue
+            }
+            set clocked 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    set clocked 1
+                }
+            }
+            if {$clocked} {
                 continue
             }
             set twin [slower_twin [$inst getMaster]]
