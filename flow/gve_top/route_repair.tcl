@@ -187,8 +187,8 @@ proc access_failure_pin {} {
     set text [read $stream]
     close $stream
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    # The log escapes the name's brackets
-    return [expr {[llength $pins] ? [string map {\\ ""} [lindex $pins end]] : ""}]
+    # The log names the cell as the database does, brackets escaped
+    return [expr {[llength $pins] ? [lindex $pins end] : ""}]
 }
 set restarts 0
 while {[catch {detailed_route -output_drc build/$block/reports/route_repair_drc.rpt -droute_end_iter 19 \
@@ -203,7 +203,11 @@ while {[catch {detailed_route -output_drc build/$block/reports/route_repair_drc.
     if {$restarts > 3} {
         error "route repair: detailed routing stopped again after the layout was routed afresh: $message"
     }
-    set inst [$design findInst [join [lrange [split $pin /] 0 end-1] /]]
+    set cell [join [lrange [split $pin /] 0 end-1] /]
+    set inst [$design findInst $cell]
+    if {$inst eq "NULL"} {
+        set inst [$design findInst [string map {\\ ""} $cell]]
+    }
     if {$inst eq "NULL"} {
         error "route repair: no cell for the pin $pin of DRT-1231"
     }

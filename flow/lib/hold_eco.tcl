@@ -1,0 +1,491 @@
+# Hold ECO on the routed layout
+
+source flow/lib/net_names.tcl
+
+# Files beside the stage report
+# Make runs the stage with REPORT in build/BLOCK/reports; a trial run elsewhere keeps all its files there.
+set work [file dirname $report_file]
+set drc_report $work/${stage}_drc.rpt
+set congestion_report $work/congestion_$stage.rpt
+set route_log $work/${stage}_detail_route.log
+file delete $drc_report $congestion_report $route_log
+
+set design [ord::get_db_block]
+set hold_margin 2.0
+set max_rounds 3
+# The kit's delay cells (HB*xp67) fall under the *xp* bar of DONT_USE
+set hold_buffer BUFx2_ASAP7_75t_R
+
+# Cut resistances from the kit's RC table
+proc cut_resistances {} {
+    set stream [open $::flow_platform/setRC.tcl]
+    set cuts {}
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohms]} {
+            dict set cuts $cut [expr {$kohms * 1000.0}]
+        }
+    }
+    close $stream
+    if {![dict size $cuts]} {
+        error "hold eco: no cut resistance in $::flow_platform/setRC.tcl"
+    }
+    return $cuts
+}
+
+# Extract in a session of its own
+# extract_parasitics drops the router's patches from the database (see the extraction stage), so a
+# copy is extracted by the extraction stage's script in a child session. The technology LEF gives the
+# cuts no resistance, and sign-off's extraction sets each from the kit's RC table; the copy gets the
+# same values, and this stage's layout keeps those it had.
+proc read_extracted {label} {
+    global block stage work flow_threads
+    set tech [ord::get_db_tech]
+    set kept {}
+    dict for {cut ohms} [cut_resistances] {
+        set layer [$tech findLayer $cut]
+        if {$layer eq "NULL"} {
+            error "hold eco: no cut layer $cut in the technology"
+        }
+        dict set kept $cut [$layer getResistance]
+        $layer setResistance $ohms
+    }
+    set odb $work/${stage}_$label.odb
+    set spef $work/${stage}_$label.spef
+    write_db $odb
+    dict for {cut ohms} $kept {
+        [$tech findLayer $cut] setResistance $ohms
+    }
+    exec env BLOCK=$block STAGE=extract_${stage}_$label SCRIPT=lib/extract INPUT=$odb OUTPUT= \
+        REPORT=$work/extract_${stage}_$label.rpt SDC=$::env(SDC) CORNER=SS TREE_BUILT=1 SPEF=$spef \
+        openroad -exit -no_init -threads $flow_threads flow/lib/stage.tcl >@ stdout 2>@ stderr
+    file delete $odb
+    read_spef -corner SS $spef
+    read_spef -corner FF $spef
+    return $spef
+}
+
+# Keep the extracted parasitics as text
+# The timer keeps a changed net's parasitics but finds no node for a new pin, and so gave a long net's
+# new buffer no wire delay (an SRAM output read 47 ps early at SS). A buffer sits beside its endpoint,
+# so the endpoint's extracted wire is read again with its pin renamed to the buffer's input. read_spef
+# replaces every net's parasitics, so the whole text is written and read again.
+proc spef_key {name} {
+    return [string map {\\ ""} $name]
+}
+proc load_spef {file} {
+    set stream [open $file]
+    set ::spef_text [read $stream]
+    close $stream
+    set start [string first "\n*NAME_MAP\n" $::spef_text]
+    set end [string first "\n\n" $::spef_text [expr {$start + 11}]]
+    if {$start < 0 || $end < 0} {
+        error "hold eco: no name map in $file"
+    }
+    array unset ::spef_index
+    set ::spef_next 0
+    foreach line [split [string range $::spef_text [expr {$start + 11}] $end-1] \n] {
+        set index [lindex [split $line " "] 0]
+        set ::spef_index([spef_key [string range $line [string length $index]+1 end]]) $index
+        set ::spef_next [expr {max($::spef_next, [string range $index 1 end])}]
+    }
+    set ::spef_names {}
+}
+
+# The SPEF name of a cell's pin; a new cell gets a name map entry
+proc spef_pin {inst pin} {
+    set key [spef_key $inst]
+    if {![info exists ::spef_index($key)]} {
+        set index "*[incr ::spef_next]"
+        set ::spef_index($key) $index
+        append ::spef_names "$index [regsub -all {[][$.]} $key {\\&}]\n"
+    }
+    return "$::spef_index($key):$pin"
+}
+
+# Rename a pin in a net's section
+proc rename_spef_pins {net old new} {
+    set key [spef_key $net]
+    if {![info exists ::spef_index($key)]} {
+        return
+    }
+    set start [string first "\n*D_NET $::spef_index($key) " $::spef_text]
+    set end [string first "\n*END" $::spef_text $start]
+    if {$start < 0 || $end < 0} {
+        return
+    }
+    set section [string map [list "$old " "$new " "$old\n" "$new\n"] [string range $::spef_text $start $end]]
+    set ::spef_text [string replace $::spef_text $start $end $section]
+}
+
+# Write the renamed parasitics and read them at both corners
+proc read_renamed_spef {file} {
+    set start [expr {[string first "\n*NAME_MAP\n" $::spef_text] + 11}]
+    set ::spef_text "[string range $::spef_text 0 $start-1]$::spef_names[string range $::spef_text $start end]"
+    set ::spef_names {}
+    set stream [open $file w]
+    puts -nonewline $stream $::spef_text
+    close $stream
+    read_spef -corner SS $file
+    read_spef -corner FF $file
+}
+
+# Hold scan_en and test_mode at 0, or leave them free
+# Sign-off's functional mode holds both at 0; with both free the shift paths count too.
+set case_held 0
+proc functional_mode {on} {
+    if {$on == $::case_held} {
+        return
+    }
+    foreach port {scan_en test_mode} {
+        if {$on} {
+            set_case_analysis 0 [get_ports $port]
+        } else {
+            unset_case_analysis [get_ports $port]
+        }
+    }
+    set ::case_held $on
+}
+
+# Worst slack at a pin over both corners, or "" without a path
+proc end_slack {pin delay} {
+    set ends [find_timing_paths -to $pin -path_delay $delay -group_path_count 1]
+    return [expr {[llength $ends] ? [sta::time_sta_ui [[lindex $ends 0] slack]] : ""}]
+}
+
+# A slack in ps, or "none"
+proc ps {slack} {
+    return [expr {$slack eq "" ? "none" : [format %.1f $slack]}]
+}
+
+# Worst slack at one corner
+proc corner_slack {delay corner} {
+    set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
+    return [expr {[llength $ends] ? [sta::time_sta_ui [[lindex $ends 0] slack]] : inf}]
+}
+
+# Endpoints under the hold margin in either mode
+# A dict of pin and worst slack, worst first; the functional mode is left on.
+proc hold_misses {margin} {
+    set misses {}
+    foreach on {0 1} {
+        functional_mode $on
+        foreach end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+            set pin [$end pin]
+            set slack [sta::time_sta_ui [$end slack]]
+            if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
+                dict set misses $pin $slack
+            }
+        }
+    }
+    return [lsort -stride 2 -index 1 -real $misses]
+}
+
+# Summarize hold and setup at both corners
+proc timing_summary {} {
+    set line ""
+    foreach on {1 0} mode {functional free} {
+        functional_mode $on
+        append line " $mode:"
+        foreach corner {SS FF} {
+            append line [format " hold %s %.1f" $corner [corner_slack min $corner]]
+        }
+        if {$on} {
+            foreach corner {SS FF} {
+                append line [format " setup %s %.1f" $corner [corner_slack max $corner]]
+            }
+        }
+    }
+    functional_mode 1
+    return "[string trim $line] ps"
+}
+
+# A point beside the endpoint pin, in microns
+# A macro's pin lies on its edge, so the point steps out past the nearest edge.
+proc beside {iterm} {
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set body [$inst getBBox]
+        set step [expr {round(2.0 * $dbu)}]
+        set sides [list [expr {$x - [$body xMin]}] [expr {[$body xMax] - $x}] \
+            [expr {$y - [$body yMin]}] [expr {[$body yMax] - $y}]]
+        switch [lsearch -exact $sides [tcl::mathfunc::min {*}$sides]] {
+            0 {set x [expr {[$body xMin] - $step}]}
+            1 {set x [expr {[$body xMax] + $step}]}
+            2 {set y [expr {[$body yMin] - $step}]}
+            3 {set y [expr {[$body yMax] + $step}]}
+        }
+    }
+    return [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
+# A cell's master and placement, and a net's pins, as the incremental route compares them
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_state {net} {
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+
+# Read the routed wires
+load_spef [read_extracted before]
+report_timing $report_file 10
+
+# Allow for the port budgets' reference register
+# As in the timing ECO: the SDC chose its reference register before the SPEF was read, and sign-off
+# chooses on extracted wires, so the setup margin grows by their clock arrival difference at SS.
+proc register_arrival {pin corner} {
+    return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk $corner]]
+}
+set flow_reference [lindex [array get ::clock_arrival::chosen clk,*] 1]
+set extracted_reference [lindex [at_mean_arrival clk] 3]
+set reference_shift [expr {[register_arrival $extracted_reference SS] - [register_arrival $flow_reference SS]}]
+set setup_margin [expr {5.0 + abs($reference_shift)}]
+
+# Find the hold misses
+set misses [hold_misses $hold_margin]
+set before [timing_summary]
+puts "hold eco: before, $before"
+set report [open $report_file a]
+puts $report "hold eco: before, $before"
+close $report
+if {![dict size $misses]} {
+    puts [format "hold eco: no endpoint under %.1f ps of hold slack at SS or FF; layout unchanged" $hold_margin]
+    report_stage $report_file
+    return
+}
+
+# Record the routed layout
+global_route -start_incremental
+set routed_cells [dict create]
+foreach inst [$design getInsts] {
+    dict set routed_cells [$inst getName] [cell_state $inst]
+}
+set routed_nets [dict create]
+set known_nets [dict create]
+foreach net [$design getNets] {
+    dict set known_nets [$net getName] 1
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set routed_nets [$net getName] [net_state $net]
+    }
+}
+
+# Insert a buffer before each missing endpoint
+# Each buffer is judged on the extracted wires, read again as the buffers change them; one stays only
+# if its endpoint keeps the setup margin. Setup is judged in the functional mode, since the flow SDC
+# times shift paths at the full clock.
+set eco_spef $work/${stage}_eco.spef
+set buffers {}
+set edits 0
+set refused {}
+for {set round 0} {$round < $max_rounds && [dict size $misses]} {incr round} {
+    set trials {}
+    dict for {pin slack} $misses {
+        set name [get_full_name $pin]
+        if {[$pin is_top_level_port] || [dict exists $refused $name]} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[$iterm getNet] isDoNotTouch]} {
+            puts "hold eco: $name is on a dont_touch net; left as it is"
+            dict set refused $name 1
+            continue
+        }
+        set hold_before [end_slack $pin min]
+        set setup_before [end_slack $pin max]
+        set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location [beside $iterm] \
+            -buffer_name hold_eco_buf -net_name hold_eco_net]
+        if {$buffer eq ""} {
+            error "hold eco: no buffer inserted before $name"
+        }
+        incr edits
+        # Keep the buffer in the endpoint's fence
+        set group [[$iterm getInst] getGroup]
+        if {$group ne "NULL"} {
+            $group addInst [sta::sta_to_db_inst $buffer]
+        }
+        # Move the endpoint's wire to the buffer
+        set net [[[[sta::sta_to_db_inst $buffer] findITerm A] getNet] getName]
+        set load [spef_pin [get_full_name [$pin instance]] [[$iterm getMTerm] getName]]
+        set input [spef_pin [get_full_name $buffer] A]
+        rename_spef_pins $net $load $input
+        lappend trials [list $pin $buffer $net $load $input $hold_before $setup_before]
+    }
+    if {![llength $trials]} {
+        break
+    }
+    read_renamed_spef $eco_spef
+
+    # Keep the buffers that leave setup its margin
+    set kept 0
+    set undone 0
+    foreach trial $trials {
+        lassign $trial pin buffer net load input hold_before setup_before
+        set name [get_full_name $pin]
+        set hold_after [end_slack $pin min]
+        set setup_after [end_slack $pin max]
+        set change "hold [ps $hold_before] -> [ps $hold_after] ps, setup [ps $setup_before] -> [ps $setup_after] ps"
+        if {$setup_after ne "" && $setup_before ne "" && $setup_after < min($setup_margin, $setup_before)} {
+            remove_buffers $buffer
+            rename_spef_pins $net $input $load
+            dict set refused $name 1
+            incr undone
+            puts "hold eco: $name refused, $change"
+            continue
+        }
+        puts "hold eco: [get_full_name $buffer] before $name, $change"
+        lappend buffers $buffer
+        incr kept
+    }
+    if {$undone} {
+        read_renamed_spef $eco_spef
+    }
+    puts [format "hold eco: round %d, %d endpoints under %.1f ps of hold slack, %d buffers, worst setup %.1f ps" \
+        $round [dict size $misses] $hold_margin $kept [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    if {!$kept} {
+        break
+    }
+    set misses [hold_misses $hold_margin]
+}
+file delete $eco_spef
+set added [llength $buffers]
+puts "hold eco: $added buffers added"
+if {!$edits} {
+    puts "hold eco: no buffer could be placed; layout unchanged"
+    report_stage $report_file
+    return
+}
+global_connect
+
+# Legalize only the new cells
+# A site's gap beside each new buffer leaves its neighbours' pins their access points.
+if {[llength $buffers]} {
+    set_placement_padding -instances $buffers -left 1 -right 1
+}
+set locked {}
+foreach inst [$design getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_cells [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+if {[llength $buffers]} {
+    set_placement_padding -instances $buffers -left 0 -right 0
+}
+check_placement
+
+# Remove the wires of changed nets
+set rerouted {}
+foreach net [$design getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $known_nets $name]} {
+        lappend rerouted $name
+        continue
+    }
+    if {![dict exists $routed_nets $name]} {
+        continue
+    }
+    set changed [expr {[dict get $routed_nets $name] ne [net_state $net]}]
+    foreach iterm [$net getITerms] {
+        set cell [[$iterm getInst] getName]
+        if {![dict exists $routed_cells $cell] || [dict get $routed_cells $cell] ne [cell_state [$iterm getInst]]} {
+            set changed 1
+        }
+    }
+    if {$changed} {
+        odb::dbWire_destroy [$net getWire]
+        lappend rerouted $name
+    }
+}
+puts "hold eco: [llength $rerouted] nets routed again"
+
+# Route the changed nets globally
+# Without -allow_congestion the router stops with GRT-0232 on any overflow.
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# Route, and route again where a pin lost its access
+# An ECO's detailed route on a routed block can stop with DRT-1231 (a pin without access point) on
+# a net that the ECO did not touch. The router writes nothing back when it stops, so the nets of that
+# pin's cell lose their wires too and the route starts again; the pin is read from the router's log.
+# After three such restarts every signal wire is removed and the layout is routed on its guides.
+proc access_failure_pin {log} {
+    if {![file exists $log]} {
+        return ""
+    }
+    set stream [open $log]
+    set text [read $stream]
+    close $stream
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    return [expr {[llength $pins] ? [lindex $pins end] : ""}]
+}
+set restarts 0
+while {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 19 \
+        -save_guide_updates -verbose 1]} message]} {
+    flush stdout
+    set pin [access_failure_pin $route_log]
+    if {![string match *DRT-1231* $message] || $pin eq ""} {
+        error "hold eco: detailed routing stopped: $message"
+    }
+    incr restarts
+    if {$restarts > 3} {
+        error "hold eco: detailed routing stopped again after the layout was routed afresh: $message"
+    }
+    # The log names the cell as the database does, brackets escaped
+    set cell [join [lrange [split $pin /] 0 end-1] /]
+    set inst [$design findInst $cell]
+    if {$inst eq "NULL"} {
+        set inst [$design findInst [string map {\\ ""} $cell]]
+    }
+    if {$inst eq "NULL"} {
+        error "hold eco: no cell for the pin $pin of DRT-1231"
+    }
+    set cleared 0
+    foreach net [expr {$restarts < 3 ? [lmap iterm [$inst getITerms] {$iterm getNet}] : [$design getNets]}] {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "hold eco: $pin had no access point; $cleared nets lose their wires, restart $restarts"
+}
+
+# Check the route
+set markers 0
+if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    set markers [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+}
+if {$markers} {
+    error "hold eco: detailed routing left $markers markers ($drc_report)"
+}
+foreach name $rerouted {
+    set net [$design findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+        error "hold eco: net $name has no wires after detailed routing"
+    }
+}
+puts "hold eco: [llength $rerouted] nets routed, no markers, $restarts restarts"
+
+# Time the routed result
+read_extracted after
+set after [timing_summary]
+puts "hold eco: $added buffers; before, $before"
+puts "hold eco: $added buffers; after, $after"
+set report [open $report_file a]
+puts $report "hold eco: $added buffers, [llength $rerouted] nets routed again, $restarts restarts"
+puts $report "hold eco: after, $after"
+close $report
+report_timing $report_file 10
+report_stage $report_file
