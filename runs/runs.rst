@@ -46,6 +46,11 @@ signoff-09      b318a51    gve_top    timing ECO     -98.6     \-        +3.1   
 signoff-10      1b59b19    gve_slice  timing ECO     +9.4      0         +0.3     \-        0       44,737, 54.9% [18]
 signoff-11      38a094e    gve_slice  timing ECO     +9.4      0         +0.3     \-        0       44,737, 54.9% [19]
 signoff-11      38a094e    gve_top    timing ECO     -98.6     -3,735    +3.1     69        1       [20]
+slice-route-04  46194e4    gve_slice  timing ECO     +22.9     0         -2.0     0         0       46,342 [21]
+signoff-12      46194e4    gve_slice  timing ECO     +19.9     0         -1.2     \-        0       46,342 [22]
+top-trial-08    681404c *  gve_top    global route   -0.1      \-        \-       13        \-      [23]
+top-route-08    46194e4    gve_top    timing ECO     -29.4     -854.7    -7.0     10        0       38,612, 53.9% [24]
+signoff-12      46194e4    gve_top    timing ECO     -33.2     -1,014    -7.0     \-        \-      [25]
 ==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
 
 From ``slice-cts-01`` on, slack and hold are with the built tree and placement
@@ -110,6 +115,15 @@ recorded figures equal to ``top-route-07``'s and ``signoff-09``'s; TNS is
 sign-off's sum over the 54 missing endpoints, overflow the global-route
 stage's after repair (``make route-report`` pointed at that stage), DRC the
 router's one marker. Records of [19] and [20] are in ``signoff-11``.
+[21] The slice with the channel budget of 402 ps and -30 ps, and the port
+band's hold buffers in its fence (``runs/route-08.rst``); the flow's figures
+after the timing ECO, hold with scan_en free; overflow 0 in every global
+route. [22] SIGNOFF FAIL on hold alone (-1.2 ps at SS, -0.2 ps at FF, three
+endpoints). [23] The top's changes on the old slice views, stopped at global
+routing; the slack is the vu_res_ready path's. [24] The flow's functional
+figures after the timing ECO, at 12 threads; overflow of the global route
+after repair, 4 gcells in a channel. [25] SIGNOFF FAIL on slack, slew and levels (the slice);
+clocks, routing, DRC, LVS and IR pass.
 
 A star marks RTL of that commit run with flow scripts from before they were
 committed.
@@ -154,6 +168,9 @@ The records in this folder, by title:
   route repair, and the recorded sign-off of the final layout.
 - make signoff from end to end: both levels from an empty build folder,
   their sign-off runs, the own checks and the top's worst path.
+- Closure, first pass: the channel budget and the hold margin of the
+  channel inputs, the band's hold buffers, the ready path, the notch and the
+  strip over slice 0, and both levels' sign-off.
 
 The pictures in ``runs/pictures`` are drawn by ``make pictures`` from the
 placed databases (``scripts/layout_boxes.tcl`` and

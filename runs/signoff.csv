@@ -3,32 +3,32 @@ gve_slice,bench_beats_per_cycle,7.82
 gve_slice,bench_cycles,4004
 gve_slice,bench_first_beat_ns,695
 gve_slice,bench_last_beat_ns,3657
-gve_slice,cell_area_um2,6269.92
+gve_slice,cell_area_um2,6382.29
 gve_slice,core_area_um2,17779.1
 gve_slice,die_area_um2,18362.1
 gve_slice,excepted_endpoints,0
 gve_slice,exceptions,3
-gve_slice,hold_slack_ns,0.00028
+gve_slice,hold_slack_ns,-0.001162
 gve_slice,period_ns,0.943
-gve_slice,power_mw,94.8127
-gve_slice,setup_slack_ns,0.009361
+gve_slice,power_mw,94.536
+gve_slice,setup_slack_ns,0.019908
 gve_slice,synth_cells,32925
 gve_slice,timed_endpoints,43453
-gve_slice,wire_length_um,392374
+gve_slice,wire_length_um,348485
 gve_top,bench_beats_per_cycle,7.82
 gve_top,bench_cycles,4004
 gve_top,bench_first_beat_ns,695
 gve_top,bench_last_beat_ns,3657
-gve_top,cell_area_um2,5595.42
+gve_top,cell_area_um2,5620.04
 gve_top,core_area_um2,139578
 gve_top,die_area_um2,141471
 gve_top,excepted_endpoints,844
 gve_top,exceptions,7
-gve_top,hold_slack_ns,0.003078
+gve_top,hold_slack_ns,-0.007014
 gve_top,max_delays_ns,7.829
 gve_top,period_ns,0.943
-gve_top,power_mw,423.837
-gve_top,setup_slack_ns,-0.098587
+gve_top,power_mw,423.13
+gve_top,setup_slack_ns,-0.033206
 gve_top,synth_cells,22093
-gve_top,timed_endpoints,48732
-gve_top,wire_length_um,555570
+gve_top,timed_endpoints,48735
+gve_top,wire_length_um,540009

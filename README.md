@@ -18,21 +18,23 @@ light blue, SRAMs in orange, standard cells in dark blue (the channel ports'
 buffers in the band under the slices), the notch in dark grey and the bus
 channel in light grey.
 
-**Status: revision A, sixth pass through routing. The slice is signed off;
-the top is not.** `make signoff` has run from end to end (`signoff-11`,
-commit `38a094e`, `runs/signoff-11.rst`): from an empty build folder it
-built both levels to GDS in about four hours, signed the slice off again
-(SIGNOFF PASS, the same recorded figures as `signoff-05`), ran the top's
-sign-off and the own checks. The top's layout and recorded figures repeat
-`top-route-07` and `signoff-09`. The top's sign-off is a SIGNOFF FAIL: ir,
-drc and lvs failed only on pending rows that had nothing left to fail under
-(the rows are removed; lvs and ir then pass alone on the same layout, the IR
-drop 1.905% on VDD and 2.237% on VSS), and four checks stay open: setup
--98.6 ps at SS, all on one input (`vu_res_ready` into `u_resbuf`'s output
-registers, whose select tree starts 55 um from them), slew and the `pc`
-ports' missing buffers (electrical), port skew 48.0 ps against 47.15 and
-clock slew 64.4 ps against 60 (clocks), and one M2 marker at the notch
-(routing). The RTL is frozen (section RTL freeze).
+**Status: revision A, first closure pass. Neither level is signed off in
+this pass.** The slice was built again with the channel ports' new budget
+(402 ps, and a -30 ps minimum delay at the inputs for the derate over the top's
+trunk) and its port band's hold buffers kept inside the band, and the top with
+its channel port buffers kept in the band, the ready select split by place, the
+notch and the west leg's SRAMs on the global router's grid and the strip over
+slice 0 widened (`runs/route-08.rst`). Sign-off on that layout (`signoff-12`,
+commit `46194e4`): the slice fails only on hold, by 1.2 ps at SS and 0.2 ps
+at FF on three endpoints (setup +19.9 ps; routing, electrical, DRC and LVS
+pass); the top fails on slack (setup -33.2 ps at SS on `vu_vec_valid`, hold
+-7.0 ps at FF) and slew (0.464 ns on one long `seg_data` wire), while routing,
+LVS, IR and the channel port buffers now pass. The vu_res_ready miss of
+`signoff-11` is gone. A hold ECO stage for the slice is in the flow since
+`c7e4e9f` and has mended the slice's three endpoints on a copy of this
+layout, but has not yet run through make or sign-off. The RTL is frozen
+(section RTL freeze). Revision B's RTL and bench patch passes its bench
+(`eco/`); its ECO on the routed slice is not in the flow yet.
 
 ## Targets and results
 
@@ -49,26 +51,26 @@ its final layout with extracted wires (`signoff-05`).
 | throughput | at least 7.6 read beats per cycle | 7.82 | `93846a4`, signoff-03 | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (one exclusion at the top, with its reason) | `93846a4`, signoff-03 and its top run | met, in CI |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 19; slice 27 and 19 | `93846a4`, signoff-03 and its top run | met; survivors in `runs/bench-02.rst` |
-| slice size | about 26,000 cells | 30,992 at synthesis, 44,737 placed with scan, tree and repair buffers | `71e86e9`, slice-route-03 | over the estimate, reported |
-| top size | about 14,000 cells of its own | 20,927 at synthesis | `93846a4`, top-route-03 | over the estimate, reported |
-| setup slack, slice | 0 at SS, both modes | +9.4 ps at SS (func), +3,893 ps (shift, 5 ns); +184.2 ps at TT | `71e86e9`, signoff-05 | met |
-| hold slack, slice | 0 at SS, TT and FF | +0.3 ps at FF, +4.4 ps at SS, +5.2 ps at TT | `71e86e9`, signoff-05 | met, with 0.3 ps of margin |
-| setup and hold, top | 0 | setup -98.6 ps at SS (func): 54 of 18,081 endpoints miss, 3.735 ns in all, every one `vu_res_ready` into `u_resbuf`'s `vu_res_data` registers (the flow's own report after its timing ECO: -102.6 ps on the same path); hold +3.1 ps | `38a094e`, signoff-11 (the layout of top-route-07; signoff-09 recorded the same figures) | open: setup; hold met |
-| cross-level clock skew | within 5% of the period (47 ps) | 17.5 ps at SS (slice 2), 25.4 ps at FF (slice 1), on the top's final layout with extracted wires; the slice measured from its clock pin without a port driver, as its views are | `38a094e`, signoff-11, `make clock-report` (the same figures as on top-route-07) | met |
-| slice routing | no violation, no overflow | 3 global-route overflows, clean after seven detailed rounds; after route repair a clean detailed route; no router violation at sign-off | `71e86e9`, slice-route-03, signoff-05 | met in detailed routing; overflow reported |
-| top routing | no violation, no overflow | global route after repair: 53 markers on 52 gcells, overflow 69, 43 of the gcells in macro channels (38 in the strip between `u_slice0` and the west leg's `u_vecbuf/u_half1`), by `make route-report` pointed at that stage; the first detailed route clean after eight rounds; route repair's detailed route 1 marker (M2 spacing of `net17221` to the notch's obstruction at (174.992, 197.559) um), not at a macro pin; the route repair's incremental global route reports no overflow, so `make route-report` reads it as not measured | `38a094e`, signoff-11 | open |
-| slice utilization | 52% | 54.9% routed, by `make targets` (51.0% placed) | `38a094e`, signoff-11; `71e86e9`, signoff-05 | met, within 3 points |
-| top logic utilization | 54% | 52.4% routed, by `make targets` | `38a094e`, signoff-11 | met |
+| slice size | about 26,000 cells | 32,925 at synthesis; 46,342 placed: 22,953 logic, 7,932 scan flops, 2,205 clock tree, 2,348 taps, 512 ties, 1,545 port buffers, 5,550 hold buffers, 3,297 other repair (`make sizes`) | `46194e4`, slice-route-04 | over the estimate, reported |
+| top size | about 14,000 cells of its own | 20,927 at synthesis; 38,612 placed: 13,562 logic, 7,343 scan flops, 998 clock tree, 4,311 taps, 2 ties, 4,855 port buffers, 2,974 hold buffers, 4,567 other repair (`make sizes`) | `46194e4`, top-route-08 | over the estimate, reported |
+| setup slack, slice | 0 at SS, both modes | +19.9 ps at SS (func) | `46194e4`, signoff-12 | met |
+| hold slack, slice | 0 at SS, TT and FF | -1.2 ps at SS (2 endpoints, an SRAM output into `u_sched0`), -0.2 ps at FF (1 endpoint), both modes; the hold ECO stage of `c7e4e9f` took them to +7.6 and +2.4 ps on a copy (own STA, not sign-off) | `46194e4`, signoff-12 | open |
+| setup and hold, top | 0 | setup -33.2 ps at SS (func): 65 of 18,082 endpoints, 1.014 ns in all, worst `vu_vec_valid` into `u_vecbuf/beat_address[4]`; hold -2.5 ps at SS, -7.0 ps at FF (8 endpoints) | `46194e4`, signoff-12 | open |
+| cross-level clock skew | within 5% of the period (47 ps) | 12.9 ps at SS (slice 3), 20.7 ps at FF (slice 0), on the final layouts with extracted wires | `46194e4`, `make clock-report` on top-route-08 | met |
+| slice routing | no violation, no overflow | 0 overflow in both global routes of the global-route stage and in route repair's; detailed route clean; no violation at a macro pin (`make route-report`) | `46194e4`, slice-route-04 | met |
+| top routing | no violation, no overflow | global route after repair: 10 overflowing gcells, 4 of them in a macro channel over the corner of `u_vecbuf/u_half1`; route repair's incremental route of 1,859 nets ended without overflow; detailed route and route repair clean; sign-off routing passes | `46194e4`, top-route-08, `make route-report` | open: 4 gcells in a channel |
+| slice utilization | 52% | 55.6% routed, by `make targets`: 5,550 hold buffers, 1,649 more than on signoff-11, for the channel inputs' hold margin | `46194e4`, signoff-12 | open: 0.6 points over the 3-point band |
+| top logic utilization | 54% | 52.5% routed, by `make targets` | `46194e4`, signoff-12 | met |
 | channels between slices | at most 12 um | 10.044 um | top-place-01 | met |
-| SLVT share | at most 25% of cells | 1.89% slice, 2.40% top | `38a094e`, `make targets` in signoff-11 | met |
-| IR drop, sum of levels | at most 3% per rail | VDD 0.569% slice + 1.905% top = 2.474%; VSS 0.538% + 2.237% = 2.775%, fed from the bumps, on the denser M8 and M9 grid of `3e26e2c`; estimates, since the SRAMs' power is only what their views state | `38a094e`, `make targets` in signoff-11 | met |
-| DRC and LVS, slice | clean | clean | `71e86e9`, signoff-05; `0617528`, signoff-06 | met |
-| DRC and LVS, top | clean | lvs 0 of 39,342 nets open, 0 shorts (`--only lvs,ir`, with the stale pending row removed); drc: its 3 judged items pass, on the deck's sample of 292 of 1,458 windows | `38a094e`, signoff-11 | met, DRC on a sample |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass; frozen, antenna, rebuilt, levels, goals, faults and record not applicable | `71e86e9`, signoff-05; `0617528`, signoff-06 (the same layout, GDS without dates); `1b59b19`, signoff-10, and `38a094e`, signoff-11 (built again from an empty build folder by `make signoff`, the same recorded figures) | met |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; ir, drc and lvs failed only on pending rows with nothing left under them (rows removed; `--only lvs,ir` then passed both on the same layout); open: slack, electrical (slew up to 0.458 ns against 0.32 on 8 pins; 2,061 `pc` ports without a buffer), clocks (port skew 48.0 ps against 47.15; clock slew 64.4 ps against 60 on 3 pins), routing (1 marker); recorded | `38a094e`, signoff-11 | open |
-| flat timing across the hierarchy | 0 | every net annotated; setup -120.6 ps at SS (func; `vu_res_ready` into `u_resbuf/vu_res_data[19]`, the path that sign-off reads at -98.6 ps), +68.6 ps at FF; hold -16.6 ps at SS (`u_slice2/u_sched0/skid_full`) and -12.2 ps at FF (`u_slice3/u_accum1/data_q[24]`, TNS -517.1 ps); shift setup +2,693.8 ps | `38a094e`, `make flat-sta` in signoff-11 | open |
-| scan shift through every chain | every chain shifts | both slice chains (3,966 flops each) and the top's nine chains (39,069 flops) shift with no mismatch on the final netlists | `38a094e`, `make scan-sim` in signoff-11 | met |
-| four-state simulation | no control output unknown after reset | 262 cycles with no control output unknown, on the RTL and on the synthesized netlists (`make xcheck`) | `38a094e`, signoff-11 | met |
+| SLVT share | at most 25% of cells | 2.05% slice, 4.39% top | `46194e4`, `make targets` in signoff-12 | met |
+| IR drop, sum of levels | at most 3% per rail | VDD 0.569% slice + 1.900% top = 2.468%; VSS 0.538% + 2.231% = 2.769%, fed from the bumps; estimates, since the SRAMs' power is only what their views state | `46194e4`, `make targets` in signoff-12 | met |
+| DRC and LVS, slice | clean | clean | `46194e4`, signoff-12 | met |
+| DRC and LVS, top | clean | lvs 7 of 7 items; drc 3 of 3 items on the deck's sample of windows | `46194e4`, signoff-12 | met, DRC on a sample |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, slack fails on hold alone (above) | `46194e4`, signoff-12 | open |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, clocks (16 of 16), routing, drc, lvs and ir among them; failed: slack (above), electrical (slew up to 0.464 ns against 0.32 on 8 pins at SS), levels (the slice it uses is not signed off); recorded | `46194e4`, signoff-12 | open |
+| flat timing across the hierarchy | 0 | every net annotated; setup -49.1 ps at SS (func; `u_slice3/seg_ready` into `u_split/spare0_data[121]`), +196.9 ps at FF; hold -2.5 ps at SS and -7.0 ps at FF (TNS -9.5 and -81.2 ps, from -134.6 and -517.1), the channel inputs' misses gone; shift setup +2,728.5 ps | `46194e4`, `make flat-sta` in signoff-12 | open |
+| scan shift through every chain | every chain shifts | every chain of both levels shifts with no mismatch on the final netlists | `46194e4`, `make scan-sim` in signoff-12 | met |
+| four-state simulation | no control output unknown after reset | no control output unknown after reset, on the RTL and on the synthesized netlists (`make xcheck`) | `46194e4`, signoff-12 | met |
 | outline | about 478 x 222 um | 534.006 x 264.924 um, with a 12-row port band under the slices | `f24400e`, top-route-04 | larger: the slice is 123.9 x 148.2 um |
 
 ## RTL freeze
