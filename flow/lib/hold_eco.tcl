@@ -11,7 +11,9 @@ set route_log $work/${stage}_detail_route.log
 file delete $drc_report $congestion_report $route_log
 
 set design [ord::get_db_block]
-set hold_margin 2.0
+# The slice's endpoints read up to 4.3 ps less hold in flat timing than alone (signoff-12), so
+# the slice keeps a wider margin for the top.
+set hold_margin [dict get {gve_slice 7.0 gve_top 2.0} $block]
 set max_rounds 3
 # The kit's delay cells (HB*xp67) fall under the *xp* bar of DONT_USE
 set hold_buffer BUFx2_ASAP7_75t_R
