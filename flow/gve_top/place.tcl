@@ -173,9 +173,10 @@ switch $stage {
 
         # Repair slew, capacitance and fanout in RVT
         # The slice pins carry no slew limit, so wires across the bus channel to slices 2 and 3
-        # are buffered by length, at most 150 um a segment.
+        # are buffered by length, at most 100 um a segment. At 150 um, a BUFx16f at the far end of
+        # a 145 um segment of the seg_data bus slewed 0.464 ns at SS (top-route-08).
         estimate_parasitics -placement
-        repair_design -max_wire_length 150
+        repair_design -max_wire_length 100
         repair_tie_fanout $tie_lo_cell/L
         repair_tie_fanout $tie_hi_cell/H
 

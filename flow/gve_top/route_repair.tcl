@@ -116,7 +116,7 @@ puts "route repair: $upsized clock leaf buffers upsized"
 
 # Repair slew and capacitance, setup, then hold at both corners
 # With the slice's margins: the incremental route moves only the changed nets' wires.
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 150
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
 allow_repair_flavors
 repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 12 -setup_margin 10

@@ -43,13 +43,15 @@ $(eval $(call stage_rules,gve_top,route_repair,gve_top/route_repair,build/gve_to
 $(eval $(call extract_rules,gve_top))
 $(eval $(call stage_rules,gve_top,timing_eco,lib/timing_eco,build/gve_top/route_repair.odb,$(gve_top_VIEWS) build/gve_top/route_repair.spef flow/lib/net_names.tcl))
 build/gve_top/stamps/timing_eco.stamp: build/gve_top/route_repair.spef
-$(eval $(call stage_rules,gve_top,final,lib/final,build/gve_top/timing_eco.odb,$(gve_top_VIEWS) flow/lib/net_names.tcl))
+# Hold buffers for the misses that flavour swaps leave, as on the slice
+$(eval $(call stage_rules,gve_top,hold_eco,lib/hold_eco,build/gve_top/timing_eco.odb,$(gve_top_VIEWS) flow/lib/net_names.tcl flow/lib/extract.tcl))
+$(eval $(call stage_rules,gve_top,final,lib/final,build/gve_top/hold_eco.odb,$(gve_top_VIEWS) flow/lib/net_names.tcl))
 TOP_LEFS := $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x128.lef $(GVE_SLICE_VIEWS)/gve_slice.lef
 $(eval $(call gds_rules,gve_top,$(TOP_LEFS),$(CELL_GDS) build/gve_slice/final.gds))
 build/gve_top/final.gds: build/gve_slice/final.gds
 
 # Build the slice views before any stage hashes them
-$(foreach stage,floorplan power global_place repair detail_place stitch cts global_route detail_route route_repair timing_eco final,build/gve_top/stamps/$(stage).stamp): $(gve_top_VIEWS)
+$(foreach stage,floorplan power global_place repair detail_place stitch cts global_route detail_route route_repair timing_eco hold_eco final,build/gve_top/stamps/$(stage).stamp): $(gve_top_VIEWS)
 build/gve_top/stamps/stitch.stamp: build/gve_slice/scan/chains.txt
 
 .PHONY: top-place top-sources top-final

@@ -36,7 +36,7 @@ stitch_chains $chains build/$block/scan/stitched.txt
 # A chain's last top flop drives its slice's scan input, up to 320 um away. On top-route-07 a BUFx2
 # drove such a wire to u_slice3 and slewed 0.458 ns at SS.
 estimate_parasitics -placement
-repair_design -max_wire_length 150
+repair_design -max_wire_length 100
 
 # Legalize the new cells
 detailed_placement -max_displacement {100 100}

@@ -171,6 +171,14 @@ proc fits_access_points {inst twin} {
 # endpoint at FF moves to its slower twin, in rounds. Clock cells keep their flavour, since flops and
 # clock buffers are RVT. A change stays only if the worst setup slack stays above the margin (or what
 # it already was) and the worst hold slack does not fall.
+# A change must also leave the cell's own worst setup path its margin: judged by the worst slack of
+# the block alone, the first form slowed every cell of vu_vec_valid's path at the top, which another
+# endpoint's -50 ps hid, and sign-off read -33.2 ps there (signoff-12).
+proc setup_through {sta_inst} {
+    set paths [find_timing_paths -path_delay max -through [get_pins -of_objects $sta_inst -filter "direction == output"] \
+        -group_path_count 1]
+    return [expr {[llength $paths] ? [sta::time_sta_ui [[lindex $paths 0] slack]] : inf}]
+}
 set hold_margin 2.0
 set setup_floor [expr {min($setup_margin, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
 set slowed 0
@@ -209,10 +217,12 @@ for {set round 0} {$round < 4} {incr round} {
         set inst [sta::sta_to_db_inst $sta_inst]
         set original [$inst getMaster]
         set hold_before [sta::worst_slack_cmd min]
+        set through_before [setup_through $sta_inst]
         if {![swap_cell $sta_inst $twin]} {
             continue
         }
-        if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_floor || [sta::worst_slack_cmd min] < $hold_before} {
+        if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_floor || [sta::worst_slack_cmd min] < $hold_before
+            || [setup_through $sta_inst] < min($setup_margin, $through_before)} {
             swap_cell $sta_inst $original
             continue
         }
