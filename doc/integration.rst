@@ -226,3 +226,123 @@ make target            result
 Each stage writes ``build/gve_top/STAGE.odb`` and a report in
 ``build/gve_top/reports/``, and reruns only when the content of its inputs
 changes, the slice abstract included.
+
+Hand-off views
+==============
+
+``make views`` writes the views of each level's final layout, one folder a
+level, from ``build/LEVEL/final.odb`` and the files written beside it:
+
+===================================  =======================================================
+file in ``build/views/LEVEL/``       contents
+===================================  =======================================================
+``LEVEL.gds``                        copy of ``final.gds``, once it holds the database's cells
+``LEVEL.v``                          copy of the final netlist, ``final.v``
+``LEVEL.lef``                        ``write_abstract_lef``, every occupied layer covered
+``LEVEL_SS.spef`` and so on          wires extracted with the kit's ``rcx_patterns.rules``
+``LEVEL_SS.lib`` and so on           ``write_timing_model`` at SS, TT and FF
+``LEVEL_SS.latency`` and so on       mean clock arrival at the registers, ``clk`` (ps)
+``LEVEL_func.sdc``, ``_shift.sdc``   the sign-off constraints of each mode
+``gve_slice_pins.txt``               the slice's pin order (slice only)
+===================================  =======================================================
+
+Each corner's Liberty is written in an OpenROAD session of its own, because a
+session with several corners gives the fast view the slow clock-to-output.
+The sessions read the level's flow SDC without its ``set_driving_cell``, since
+a driving cell counts into every arc of the view and your own driver is added
+where you place it. The top's Liberty is written on the slice's views in
+``build/views/gve_slice/``, and its ``axi_clk`` latency goes to
+``gve_top_SS_axi_clk.latency`` and so on.
+
+A mode's SDC is the mode's file of the sign-off configuration with every
+constraint file that it sources written in place. It keeps ``source
+/opt/signoff/sdc.tcl``, whose ``at_mean_arrival`` chooses each port delay's
+reference register on the loaded layout, and it sets ``clock_tree_built`` and
+propagates the clocks, as sign-off does. You read it from the project's root.
+
+The views are taken from the final layout as it stands, and ``make views``
+never builds a layout. You build it first with ``make slice-final`` and
+``make top-final``. A view is written again whenever the content of its
+layout, scripts or constraints changes. The GDS is copied only if it places
+exactly the database's cells, master by master, and a top's GDS must hold the
+slice that the slice's views come from. A GDS streamed from an earlier layout
+therefore stops ``make views``. Revision B's views will follow the same layout
+in folders of their own.
+
+Pin order
+---------
+
+``doc/gve_slice_pins.txt`` is the team's pin order of the slice. It lists
+every signal pin by edge, in order along the edge (west to east on N and S,
+south to north on E and W), with its direction, layer, centre, width and
+depth in um from the slice's southwest corner, and then each supply strap.
+``scripts/pin_order.tcl`` writes it from the slice's final database.
+
+===========================  ===============================================================
+make target                  result
+===========================  ===============================================================
+``pin-order``                writes the pin order again and fails if the committed file
+                             differs
+``pin-order-update``         copies the written pin order over the committed file
+``pin-order-bad``            swaps two channel pins in a copy and requires the
+                             comparison to fail
+===========================  ===============================================================
+
+All 1,558 signal pins are on M5, 472 on the north edge and 1,086 on the south
+edge. The top's channel ports repeat the south edge's order under each slice.
+
+Clock latency
+-------------
+
+The latency is the mean clock arrival at a level's registers, from its clock
+pin, with no driver at the pin. The top delays its own trees until its
+registers meet the slices' registers, and it reads the slice's figure from
+``gve_slice_CORNER.latency``.
+
+===========  ==========  ==========  ==========  ===============================================
+clock pin    SS (ps)     TT (ps)     FF (ps)     source
+===========  ==========  ==========  ==========  ===============================================
+slice        358.1       260.7       204.6       ``build/gve_slice/abstract/``, layout of
+``clk``                                          commit ``4ac7096``
+top ``clk``  717.9       537.7       440.4       ``build/views/gve_top/``, top-route-08
+                                                 (``46194e4``)
+top          730.7       559.5       470.5       ``build/views/gve_top/``, top-route-08
+``axi_clk``                                      (``46194e4``)
+===========  ==========  ==========  ==========  ===============================================
+
+Supply pins
+-----------
+
+The slice's supply pins are its M6 straps, 27 for ``VDD`` and 27 for
+``VSS``, 0.288 um wide and 5.4 um apart for each net, from x 1.08 to
+122.796 um. The top joins them from its M7 straps, as section Power states.
+The top's LEF gives ``VDD`` and ``VSS`` the pins that its grid has at the die
+edge on M1, M2, M6 and M8. The package feeds the top at the bump array of
+section Bump array, whose pads are not pins of the LEF.
+
+Port budgets
+------------
+
+The budgets are derived in "Haven-GVE specification", section Port budgets.
+Every port delay counts from the mean clock arrival at the level's own
+registers. Sign-off drives every input with ``BUFx4_ASAP7_75t_R`` and loads
+the outputs as below, and the timing views leave the driver out.
+
+=======================================  ==========  ==========  =========  ================
+ports                                    input       output      load       clock
+=======================================  ==========  ==========  =========  ================
+top ``pcN_``                             377 ps      377 ps      4 fF       ``clk``
+top ``vu_``                              470 ps      470 ps      10 fF      ``clk``
+top ``axi_``                             940 ps      940 ps      4 fF       ``axi_clk``
+top ``scan_in``, ``scan_out``            300 ps      300 ps      4 fF       ``clk``, chain 8
+                                                                            ``axi_clk``
+slice ``pc0_``, ``pc1_``                 402 ps      402 ps      4 fF       ``clk``
+slice ``tile_``, ``cfg_``, ``seg_``,     300 ps      300 ps      4 fF       ``clk``
+``res_``, scan
+=======================================  ==========  ==========  =========  ================
+
+The slice's channel inputs also take a minimum delay of -30 ps, for the top's
+trunk. Inside the top, each slice channel pin is driven by the top's
+``BUFx4_ASAP7_75t_R`` in the port band, and the north pins by the top's
+registers across the bus channel. The resets have no budget. Each is bounded
+to one period of its own clock.
