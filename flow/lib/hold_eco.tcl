@@ -149,9 +149,19 @@ proc functional_mode {on} {
 }
 
 # Worst slack at a pin over both corners, or "" without a path
+# Each path group gives its own worst path (the top has clk, axi_clk and the reset's path delay).
+proc worst_of {paths} {
+    set worst ""
+    foreach path $paths {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
 proc end_slack {pin delay} {
-    set ends [find_timing_paths -to $pin -path_delay $delay -group_path_count 1]
-    return [expr {[llength $ends] ? [sta::time_sta_ui [[lindex $ends 0] slack]] : ""}]
+    return [worst_of [find_timing_paths -to $pin -path_delay $delay -group_path_count 1]]
 }
 
 # A slack in ps, or "none"
@@ -161,8 +171,8 @@ proc ps {slack} {
 
 # Worst slack at one corner
 proc corner_slack {delay corner} {
-    set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
-    return [expr {[llength $ends] ? [sta::time_sta_ui [[lindex $ends 0] slack]] : inf}]
+    set worst [worst_of [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]]
+    return [expr {$worst eq "" ? inf : $worst}]
 }
 
 # Endpoints under the hold margin in either mode

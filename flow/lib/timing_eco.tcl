@@ -177,7 +177,11 @@ proc fits_access_points {inst twin} {
 proc setup_through {sta_inst} {
     set paths [find_timing_paths -path_delay max -through [get_pins -of_objects $sta_inst -filter "direction == output"] \
         -group_path_count 1]
-    return [expr {[llength $paths] ? [sta::time_sta_ui [[lindex $paths 0] slack]] : inf}]
+    set worst inf
+    foreach path $paths {
+        set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+    }
+    return $worst
 }
 set hold_margin 2.0
 set setup_floor [expr {min($setup_margin, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]
