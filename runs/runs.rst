@@ -51,6 +51,9 @@ signoff-12      46194e4    gve_slice  timing ECO     +19.9     0         -1.2   
 top-trial-08    681404c *  gve_top    global route   -0.1      \-        \-       13        \-      [23]
 top-route-08    46194e4    gve_top    timing ECO     -29.4     -854.7    -7.0     10        0       38,612, 53.9% [24]
 signoff-12      46194e4    gve_top    timing ECO     -33.2     -1,014    -7.0     \-        \-      [25]
+slice-route-05  c4c9f9f    gve_slice  hold ECO       +22.4     0         +6.8     0         0       46,411 [26]
+signoff-13      c4c9f9f    gve_slice  hold ECO       +19.9     0         +6.8     \-        0       46,411 [27]
+top-route-09    4ac7096    gve_top    hold ECO       -15.9     \-        \-       5         74      [28]
 ==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
 
 From ``slice-cts-01`` on, slack and hold are with the built tree and placement
@@ -123,7 +126,13 @@ endpoints). [23] The top's changes on the old slice views, stopped at global
 routing; the slack is the vu_res_ready path's. [24] The flow's functional
 figures after the timing ECO, at 12 threads; overflow of the global route
 after repair, 4 gcells in a channel. [25] SIGNOFF FAIL on slack, slew and levels (the slice);
-clocks, routing, DRC, LVS and IR pass.
+clocks, routing, DRC, LVS and IR pass. [26] The hold ECO stage with a 7 ps
+margin on ``slice-route-04``'s timing ECO database: 69 buffers, routed clean
+(``runs/route-09.rst``). [27] SIGNOFF PASS, on the second run; the first
+failed only on the pending row of the slice's slack. [28] Built in a
+worktree on the views of ``slice-route-05``; the flow's functional setup
+after the timing ECO; the hold ECO's detailed route left 74 markers and the
+stage stopped, so the run has no final layout.
 
 A star marks RTL of that commit run with flow scripts from before they were
 committed.
@@ -171,6 +180,8 @@ The records in this folder, by title:
 - Closure, first pass: the channel budget and the hold margin of the
   channel inputs, the band's hold buffers, the ready path, the notch and the
   strip over slice 0, and both levels' sign-off.
+- Closure, second pass: the hold ECO at both levels, the slice's passing
+  sign-off, and the timing ECO's setup guard at the top.
 
 The pictures in ``runs/pictures`` are drawn by ``make pictures`` from the
 placed databases (``scripts/layout_boxes.tcl`` and
