@@ -4,14 +4,8 @@ set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
 # Refuse a layout without wires
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
-    }
-}
-if {!$routed} {
+set wired [lmap net [[ord::get_db_block] getNets] {expr {[$net getWire] ne "NULL"}}]
+if {[lsearch -exact $wired 1] < 0} {
     error "views: $::env(INPUT) has no routed wires"
 }
 
