@@ -78,6 +78,17 @@ is unchanged (70.5 ps at SS), and the flow chose ``u_resbuf/vu_res_data[0]``
 as the port budgets' reference register, where ``top-route-08`` chose a
 register of ``u_tree``.
 
+A probe of the timing ECO's database on route repair's extracted wires, in
+one session with both corners (as the flow times, not as sign-off does), read:
+
+    PROBE vu_vec_valid SS setup 62.7
+    u_tree/input_path[3].fifo_in[265]$_DFF_P_/CLK  320.000  331.370  -11.370 (VIOLATED)
+    clkbuf_leaf_12_u_tree/input_path[3].input_clk/A  320.000  327.123   -7.123 (VIOLATED)
+
+The same probe read -12.3 ps on ``vu_vec_valid`` in ``top-route-08``. No
+``seg_data`` pin is over the slew limit any more, but two pins of one gated
+clock branch of ``u_tree`` are.
+
 The hold ECO added 32 buffers in three rounds, 23 of them before scan inputs
 of ``u_tree``'s FIFOs, whose shift paths held -26.2 ps at FF with
 ``scan_en`` free. Its detailed route of 52 nets stopped once on a pin without
