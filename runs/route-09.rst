@@ -101,9 +101,11 @@ stays ``signoff-12``.
 What is left
 ------------
 
-- The top's hold ECO must route its nets clean: more detailed-route
-  iterations, or destroying only the new buffers' nets and not the long nets
-  that DRT-1231 named.
+- The top's hold ECO must route its nets clean. Its detailed route went from
+  241 markers to 74 by the third iteration and held 74 through the
+  twentieth, several of them shorts and spacing against VDD and VSS on M3
+  and M4, so more iterations alone will not clear them. The long nets whose
+  wires the DRT-1231 restart removed are the first suspects.
 - The channel command-ready inputs (-13.5 ps) and the core reset into slice 3
   (-15.9 ps) in the flow's timing; the reference register moved between the
   two top runs.
