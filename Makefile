@@ -173,6 +173,7 @@ slice-final: build/gve_slice/final.gds $(SLICE_ABSTRACT_LEF) $(SLICE_ABSTRACT_LI
 # Top level
 -include flow/gve_top/rules.mk
 -include eco/rules.mk
+-include flow/gve_slice/eco.mk
 -include flow/views.mk
 
 synth: synth-gve_slice $(if $(wildcard rtl/gve_top.v),synth-gve_top)

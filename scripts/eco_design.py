@@ -1,0 +1,43 @@
+"""Revision B design description
+
+Usage: eco_design.py DESIGN OUT SOURCES RUN [RUN ...]
+
+Writes a copy of DESIGN whose sources are those of the patched copy in SOURCES, whose bench is built in
+revision B mode with the accumulator monitor, and whose runs are the RUNs (test=NAME,KEY=VALUE).
+"""
+
+import json
+import sys
+
+
+def main():
+    if len(sys.argv) < 5:
+        sys.exit(__doc__)
+    design_file, out_file, sources, runs = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
+
+    # Point the sources at the patched copy
+    def moved(path):
+        return f"{sources}/{path}" if path.split("/")[0] in ("rtl", "tb", "model") else path
+
+    with open(design_file) as stream:
+        design = json.load(stream)
+    design["files"] = [moved(path) for path in design["files"]]
+    design["model"] = moved(design["model"])
+    bench = design["bench"]
+    files = [moved(path) for path in bench["files"]]
+
+    # Build the bench in revision B mode, with the monitor of the macros' write pins
+    monitor = moved("tb/gve_tb_accum_monitor.sv")
+    files.insert(files.index(moved("tb/gve_tb_pkg.sv")) + 1, monitor)
+    bench["files"] = files
+    bench["defines"] = ["GVE_REV_B"]
+    bench["plusargs"] = [" ".join(f"+{word}" for word in run.split(",")) for run in runs]
+
+    with open(out_file, "w") as stream:
+        json.dump(design, stream, indent=2)
+        stream.write("\n")
+    print(f"eco_design: wrote {out_file}, {len(runs)} runs")
+
+
+if __name__ == "__main__":
+    main()
