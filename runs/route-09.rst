@@ -111,3 +111,27 @@ What is left
   two top runs.
 - The top's channel gcells over ``u_vecbuf/u_half1`` (route report), and the
   flat timing and targets runs, wait for a top that reaches its final stage.
+
+Revision B: first run of the slice ECO stage
+--------------------------------------------
+
+The slice's ECO stage ran once through make on ``slice-route-05``'s final
+database (``eco-trial-01``, 4 threads, 31 minutes). Revision B's synthesis has
+31,007 cells and three more flops than revision A; the six row-bit registers
+already exist and keep their cells. The stage moved 520 pins to 84 new cells,
+added 16 write-mask buffers and removed 512 tie cells and one inverter (100
+added, 0 moved, 513 removed). The three new flops hang on existing clock
+leaves 4.0 to 10.4 um away and join chain 0 between two flops of their own
+leaf (3,966 to 3,969 flops). The incremental global route of 127 nets ended
+without overflow and the detailed route ended with no marker.
+
+    eco: 100 cells added, 0 moved, 513 removed; 100 added and moved of 250
+    eco: every path at SS: setup 6.3 ps, hold 7.8 ps
+    eco: every path at FF: setup 273.1 ps, hold 5.4 ps
+
+The stage's own timing reads setup +6.3 ps at SS against +22.4 ps on
+revision A, on a path that passes through no new cell (+43.1 ps through the
+new cells), and hold +5.4 ps at FF, under the slice's 7 ps margin. Neither is
+explained yet. The final stage, the equivalence check, the views and
+revision B's sign-off have not run, and sign-off's frozen placement counts
+the 513 removed cells too.

@@ -54,6 +54,7 @@ signoff-12      46194e4    gve_top    timing ECO     -33.2     -1,014    -7.0   
 slice-route-05  c4c9f9f    gve_slice  hold ECO       +22.4     0         +6.8     0         0       46,411 [26]
 signoff-13      c4c9f9f    gve_slice  hold ECO       +19.9     0         +6.8     \-        0       46,411 [27]
 top-route-09    4ac7096    gve_top    hold ECO       -15.9     \-        \-       5         74      [28]
+eco-trial-01    b430c41    gve_slice  revision B ECO +6.3      0         +5.4     0         0       100 added [29]
 ==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
 
 From ``slice-cts-01`` on, slack and hold are with the built tree and placement
@@ -132,7 +133,9 @@ margin on ``slice-route-04``'s timing ECO database: 69 buffers, routed clean
 failed only on the pending row of the slice's slack. [28] Built in a
 worktree on the views of ``slice-route-05``; the flow's functional setup
 after the timing ECO; the hold ECO's detailed route left 74 markers and the
-stage stopped, so the run has no final layout.
+stage stopped, so the run has no final layout. [29] Revision B's ECO stage on
+``slice-route-05``'s final slice, the stage's own timing; no final stage or
+sign-off yet.
 
 A star marks RTL of that commit run with flow scripts from before they were
 committed.
