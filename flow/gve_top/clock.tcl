@@ -23,7 +23,9 @@ attach_macro_clocks $detached
 
 # Move far sinks to their nearest leaf
 # One register beside slice 3 was left on a branch net 240 um away, which slewed at 0.63 ns. A flop
-# clocked from more than 40 um away moves to the nearest leaf buffer of the same tree.
+# clocked from more than 40 um away moves to the nearest leaf buffer of the same tree. Flops on
+# branch nets count too: on top-route-09 u_tree/input_path[3].fifo_in[265] hung on the first-level
+# net of its gated tree, 165 um from the net's buffer, and its clock pin slewed at 0.331 ns at SS.
 proc reattach_far_sinks {distance} {
     set block [ord::get_db_block]
     set limit [expr {round($distance * [$block getDbUnitsPerMicron])}]
@@ -32,7 +34,7 @@ proc reattach_far_sinks {distance} {
         if {![is_flop $inst] || [set pin [$inst findITerm CLK]] eq "NULL" || [set net [$pin getNet]] eq "NULL"} {
             continue
         }
-        if {![regexp {^clknet_(?:leaf_[0-9]+|[0-9_]+_leaf)_(.+)$} [$net getName] -> root]} {
+        if {![regexp {^clknet_(?:leaf_[0-9]+|[0-9_]+_leaf|[0-9]+(?:_[0-9]+)*)_(.+)$} [$net getName] -> root]} {
             continue
         }
         set driver [net_driver $net]
@@ -68,6 +70,75 @@ proc reattach_far_sinks {distance} {
     puts "clock: $moved far sinks moved"
 }
 reattach_far_sinks 40.0
+
+# Buffer long branches
+# The builder buffers its branches by topology, not by length. On top-route-09 the first-level net of
+# u_tree/input_path[3]'s gated tree ran from its buffer at x = 219 um to a leaf buffer at x = 366 um,
+# whose input slewed at 0.327 ns at SS against the limit of 0.32. Sinks of a tree net that lie more
+# than DISTANCE um from its driver get a buffer of their own halfway there, one for each quarter of
+# the plane around the driver, until no sink is that far.
+proc buffer_far_branches {distance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {round($distance * $dbu)}]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+    set added 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set inserted 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+                continue
+            }
+            set driver [net_driver $net]
+            if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [inst_center [$driver getInst]] dx dy
+            set far {}
+            foreach iterm [$net getITerms] {
+                if {$iterm eq $driver} {
+                    continue
+                }
+                lassign [inst_center [$iterm getInst]] x y
+                if {abs($x - $dx) + abs($y - $dy) > $limit} {
+                    dict lappend far [list [expr {$x > $dx}] [expr {$y > $dy}]] $iterm
+                }
+            }
+            dict for {side iterms} $far {
+                set sx 0
+                set sy 0
+                foreach iterm $iterms {
+                    lassign [inst_center [$iterm getInst]] x y
+                    incr sx $x
+                    incr sy $y
+                }
+                set count [llength $iterms]
+                set x [expr {($dx + $sx / $count) / 2}]
+                set y [expr {($dy + $sy / $count) / 2}]
+                set name clkbuf_far_[incr added]
+                set buffer [odb::dbInst_create $block $master $name]
+                [$buffer findITerm A] connect $net
+                set branch [odb::dbNet_create $block clknet_far_${added}]
+                $branch setSigType CLOCK
+                [$buffer findITerm Y] connect $branch
+                foreach iterm $iterms {
+                    $iterm disconnect
+                    $iterm connect $branch
+                }
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                puts [format "clock: %s on %s drives %d sinks, %.0f um from its driver" $name [$net getName] \
+                    $count [expr {(abs($x - $dx) + abs($y - $dy)) * 2.0 / $dbu}]]
+                incr inserted
+            }
+        }
+        if {!$inserted} {
+            break
+        }
+    }
+    puts "clock: $added branch buffers"
+}
+buffer_far_branches 100.0
 
 # Reorder the chains by clock leaf
 restitch_by_clock build/$block/scan/stitched.txt build/$block/scan/chains.txt

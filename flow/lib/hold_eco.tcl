@@ -176,7 +176,10 @@ proc corner_slack {delay corner} {
 }
 
 # Endpoints under the hold margin in either mode
-# A dict of pin and worst slack, worst first; the functional mode is left on.
+# A dict of pin and worst slack, worst first; the functional mode is left on. ::miss_mode keeps the
+# mode of each pin's worst slack (1 functional, 0 free; the functional mode on a tie), in which its buffer is judged: a scan enable
+# pin has no hold path in the functional mode, and top-route-09's hold ECO judged eleven such buffers
+# there and kept them unjudged.
 proc hold_misses {margin} {
     set misses {}
     foreach on {0 1} {
@@ -186,9 +189,13 @@ proc hold_misses {margin} {
             set slack [sta::time_sta_ui [$end slack]]
             if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
                 dict set misses $pin $slack
+                set ::miss_mode($pin) $on
+            } elseif {$on && $slack == [dict get $misses $pin]} {
+                set ::miss_mode($pin) 1
             }
         }
     }
+    functional_mode 1
     return [lsort -stride 2 -index 1 -real $misses]
 }
 
@@ -307,8 +314,13 @@ for {set round 0} {$round < $max_rounds && [dict size $misses]} {incr round} {
             dict set refused $name 1
             continue
         }
+        functional_mode $::miss_mode($pin)
         set hold_before [end_slack $pin min]
+        functional_mode 1
         set setup_before [end_slack $pin max]
+        if {$hold_before eq ""} {
+            error "hold eco: $name missed hold but has no hold path in its own mode"
+        }
         set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location [beside $iterm] \
             -buffer_name hold_eco_buf -net_name hold_eco_net]
         if {$buffer eq ""} {
@@ -338,7 +350,9 @@ for {set round 0} {$round < $max_rounds && [dict size $misses]} {incr round} {
     foreach trial $trials {
         lassign $trial pin buffer net load input hold_before setup_before
         set name [get_full_name $pin]
+        functional_mode $::miss_mode($pin)
         set hold_after [end_slack $pin min]
+        functional_mode 1
         set setup_after [end_slack $pin max]
         set change "hold [ps $hold_before] -> [ps $hold_after] ps, setup [ps $setup_before] -> [ps $setup_after] ps"
         if {$setup_after ne "" && $setup_before ne "" && $setup_after < min($setup_margin, $setup_before)} {
@@ -441,44 +455,133 @@ proc access_failure_pin {log} {
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
     return [expr {[llength $pins] ? [lindex $pins end] : ""}]
 }
-set restarts 0
-while {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 19 \
-        -save_guide_updates -verbose 1]} message]} {
-    flush stdout
-    set pin [access_failure_pin $route_log]
-    if {![string match *DRT-1231* $message] || $pin eq ""} {
-        error "hold eco: detailed routing stopped: $message"
+# A net or cell of the router's report, whose names escape brackets and slashes
+proc find_named {kind name} {
+    set design [ord::get_db_block]
+    set found [$design find$kind $name]
+    if {$found eq "NULL"} {
+        set found [$design find$kind [string map {\\ ""} $name]]
     }
-    incr restarts
-    if {$restarts > 3} {
-        error "hold eco: detailed routing stopped again after the layout was routed afresh: $message"
-    }
-    # The log names the cell as the database does, brackets escaped
-    set cell [join [lrange [split $pin /] 0 end-1] /]
-    set inst [$design findInst $cell]
-    if {$inst eq "NULL"} {
-        set inst [$design findInst [string map {\\ ""} $cell]]
-    }
-    if {$inst eq "NULL"} {
-        error "hold eco: no cell for the pin $pin of DRT-1231"
-    }
+    return $found
+}
+
+# Remove the signal wires of NETS; returns how many had wires
+proc clear_wires {nets} {
     set cleared 0
-    foreach net [expr {$restarts < 3 ? [lmap iterm [$inst getITerms] {$iterm getNet}] : [$design getNets]}] {
+    foreach net $nets {
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr cleared
         }
     }
-    puts "hold eco: $pin had no access point; $cleared nets lose their wires, restart $restarts"
+    return $cleared
 }
 
-# Check the route
-set markers 0
-if {[file exists $drc_report]} {
+# Detailed route, restarted where a pin lost its access; returns the restarts
+proc route_changes {} {
+    global route_log drc_report
+    set design [ord::get_db_block]
+    set restarts 0
+    while {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 19 \
+            -save_guide_updates -verbose 1]} message]} {
+        flush stdout
+        set pin [access_failure_pin $route_log]
+        if {![string match *DRT-1231* $message] || $pin eq ""} {
+            error "hold eco: detailed routing stopped: $message"
+        }
+        incr restarts
+        if {$restarts > 3} {
+            error "hold eco: detailed routing stopped again after the layout was routed afresh: $message"
+        }
+        set inst [find_named Inst [join [lrange [split $pin /] 0 end-1] /]]
+        if {$inst eq "NULL"} {
+            error "hold eco: no cell for the pin $pin of DRT-1231"
+        }
+        set nets [expr {$restarts < 3 ? [lmap iterm [$inst getITerms] {$iterm getNet}] : [$design getNets]}]
+        puts "hold eco: $pin had no access point; [clear_wires $nets] nets lose their wires, restart $restarts"
+    }
+    return $restarts
+}
+
+# The router's markers: the nets they name, and the nets of every standard cell within GROW um of one
+proc marker_nets {grow} {
+    global drc_report
+    set design [ord::get_db_block]
+    set dbu [$design getDbUnitsPerMicron]
+    set stream [open $drc_report]
+    set text [read $stream]
+    close $stream
+    set nets [dict create]
+    foreach {- kind name} [regexp -all -inline -line {(net|inst):(\S+)} $text] {
+        if {$kind eq "net"} {
+            set net [find_named Net $name]
+            if {$net ne "NULL"} {
+                dict set nets $net 1
+            }
+        }
+    }
+    set areas {}
+    foreach {- x0 y0 x1 y1} [regexp -all -inline -line {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+        lappend areas [list [expr {round(($x0 - $grow) * $dbu)}] [expr {round(($y0 - $grow) * $dbu)}] \
+            [expr {round(($x1 + $grow) * $dbu)}] [expr {round(($y1 + $grow) * $dbu)}]]
+    }
+    foreach inst [$design getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set body [$inst getBBox]
+        lassign [list [$body xMin] [$body yMin] [$body xMax] [$body yMax]] bx0 by0 bx1 by1
+        foreach area $areas {
+            lassign $area ax0 ay0 ax1 ay1
+            if {$bx1 < $ax0 || $bx0 > $ax1 || $by1 < $ay0 || $by0 > $ay1} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set nets $net 1
+                }
+            }
+            break
+        }
+    }
+    return [dict keys $nets]
+}
+
+proc count_markers {} {
+    global drc_report
+    if {![file exists $drc_report]} {
+        return 0
+    }
     set stream [open $drc_report]
     set markers [regexp -all -line {^\s*violation type} [read $stream]]
     close $stream
+    return $markers
 }
+
+# Route, and route again around markers that the router leaves
+# top-route-09's hold ECO left 74 markers from the third to the twentieth round, each round taking no
+# time: the router's incremental mode keeps the wires of nets that it did not route, so a new net
+# that met them stayed where it was. The nets at each marker and the nets of the cells within 2 um,
+# then 5 um, lose their wires and are routed again; after that every signal wire is removed and the
+# layout is routed on its guides.
+set restarts [route_changes]
+set clearings 0
+foreach grow {2.0 5.0 all} {
+    set markers [count_markers]
+    if {!$markers} {
+        break
+    }
+    incr clearings
+    if {$grow eq "all"} {
+        set nets [$design getNets]
+    } else {
+        set nets [marker_nets $grow]
+    }
+    puts "hold eco: $markers markers left; [clear_wires $nets] nets lose their wires (within $grow um), routed again"
+    incr restarts [route_changes]
+}
+set markers [count_markers]
 if {$markers} {
     error "hold eco: detailed routing left $markers markers ($drc_report)"
 }
@@ -488,7 +591,7 @@ foreach name $rerouted {
         error "hold eco: net $name has no wires after detailed routing"
     }
 }
-puts "hold eco: [llength $rerouted] nets routed, no markers, $restarts restarts"
+puts "hold eco: [llength $rerouted] nets routed, no markers, $restarts restarts, $clearings clearings"
 
 # Time the routed result
 read_extracted after
@@ -496,7 +599,7 @@ set after [timing_summary]
 puts "hold eco: $added buffers; before, $before"
 puts "hold eco: $added buffers; after, $after"
 set report [open $report_file a]
-puts $report "hold eco: $added buffers, [llength $rerouted] nets routed again, $restarts restarts"
+puts $report "hold eco: $added buffers, [llength $rerouted] nets routed again, $restarts restarts, $clearings clearings"
 puts $report "hold eco: after, $after"
 close $report
 report_timing $report_file 10
