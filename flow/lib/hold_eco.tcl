@@ -503,51 +503,6 @@ proc route_changes {} {
     return $restarts
 }
 
-# The router's markers: the nets they name, and the nets of every standard cell within GROW um of one
-proc marker_nets {grow} {
-    global drc_report
-    set design [ord::get_db_block]
-    set dbu [$design getDbUnitsPerMicron]
-    set stream [open $drc_report]
-    set text [read $stream]
-    close $stream
-    set nets [dict create]
-    foreach {- kind name} [regexp -all -inline -line {(net|inst):(\S+)} $text] {
-        if {$kind eq "net"} {
-            set net [find_named Net $name]
-            if {$net ne "NULL"} {
-                dict set nets $net 1
-            }
-        }
-    }
-    set areas {}
-    foreach {- x0 y0 x1 y1} [regexp -all -inline -line {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-        lappend areas [list [expr {round(($x0 - $grow) * $dbu)}] [expr {round(($y0 - $grow) * $dbu)}] \
-            [expr {round(($x1 + $grow) * $dbu)}] [expr {round(($y1 + $grow) * $dbu)}]]
-    }
-    foreach inst [$design getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            continue
-        }
-        set body [$inst getBBox]
-        lassign [list [$body xMin] [$body yMin] [$body xMax] [$body yMax]] bx0 by0 bx1 by1
-        foreach area $areas {
-            lassign $area ax0 ay0 ax1 ay1
-            if {$bx1 < $ax0 || $bx0 > $ax1 || $by1 < $ay0 || $by0 > $ay1} {
-                continue
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set nets $net 1
-                }
-            }
-            break
-        }
-    }
-    return [dict keys $nets]
-}
-
 proc count_markers {} {
     global drc_report
     if {![file exists $drc_report]} {
@@ -559,26 +514,17 @@ proc count_markers {} {
     return $markers
 }
 
-# Route, and route again around markers that the router leaves
+# Route, and route again on the guides where the router leaves markers
 # top-route-09's hold ECO left 74 markers from the third to the twentieth round, each round taking no
-# time: the router's incremental mode keeps the wires of nets that it did not route, so a new net
-# that met them stayed where it was. The nets at each marker and the nets of the cells within 2 um,
-# then 5 um, lose their wires and are routed again; after that every signal wire is removed and the
-# layout is routed on its guides.
+# time. A trial that removed the wires of every net within 2 um of a marker (2,528 nets) came back
+# to the same 74 markers at the same places, so the incremental route is not tried again: every
+# signal wire is removed and the layout is routed on its guides, as the first detailed route was.
 set restarts [route_changes]
 set clearings 0
-foreach grow {2.0 5.0 all} {
-    set markers [count_markers]
-    if {!$markers} {
-        break
-    }
+set markers [count_markers]
+if {$markers} {
     incr clearings
-    if {$grow eq "all"} {
-        set nets [$design getNets]
-    } else {
-        set nets [marker_nets $grow]
-    }
-    puts "hold eco: $markers markers left; [clear_wires $nets] nets lose their wires (within $grow um), routed again"
+    puts "hold eco: $markers markers left; [clear_wires [$design getNets]] nets lose their wires, routed again on their guides"
     incr restarts [route_changes]
 }
 set markers [count_markers]
