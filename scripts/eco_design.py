@@ -3,7 +3,11 @@
 Usage: eco_design.py DESIGN OUT SOURCES RUN [RUN ...]
 
 Writes a copy of DESIGN whose sources are those of the patched copy in SOURCES, whose bench is built in
-revision B mode with the accumulator monitor, and whose runs are the RUNs (test=NAME,KEY=VALUE).
+revision B mode, and whose runs are the RUNs (test=NAME,KEY=VALUE).
+
+Sign-off's bench may not reach inside the design, so the accumulator monitor, which binds to the write
+pins of every accumulator macro, is left out here; the project's own revision B bench runs (eco/rules.mk)
+keep it.
 """
 
 import json
@@ -26,9 +30,7 @@ def main():
     bench = design["bench"]
     files = [moved(path) for path in bench["files"]]
 
-    # Build the bench in revision B mode, with the monitor of the macros' write pins
-    monitor = moved("tb/gve_tb_accum_monitor.sv")
-    files.insert(files.index(moved("tb/gve_tb_pkg.sv")) + 1, monitor)
+    # Build the bench in revision B mode
     bench["files"] = files
     bench["defines"] = ["GVE_REV_B"]
     bench["plusargs"] = [" ".join(f"+{word}" for word in run.split(",")) for run in runs]
