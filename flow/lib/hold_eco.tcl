@@ -519,29 +519,6 @@ proc count_markers {} {
 # time. A trial that removed the wires of every net within 2 um of a marker (2,528 nets) came back
 # to the same 74 markers at the same places, so the incremental route is not tried again: every
 # signal wire is removed and the layout is routed on its guides, as the first detailed route was.
-# Route with every cell at its RVT flavour
-# The flavours' layouts differ only in their threshold-voltage implant layers. Yet a detailed route of
-# the timing ECO's unchanged top database (top-route-09) stopped with DRT-1231, as did the hold ECO's
-# routes at both levels, and top-route-10's hold ECO left 45 markers even with every wire routed
-# again; route repair, before the flavour changes, routed clean each time. So the route is run with
-# every cell at its RVT master, and each cell gets its own master back after it; the metal is the
-# same. The timer makes each change (an odb swapMaster of hundreds of cells stopped it on an
-# assertion in the timing ECO).
-proc change_cell {cell name} {
-    set lib_cell [lindex [get_lib_cells */$name] 0]
-    if {$lib_cell eq "" || ![replace_cell $cell $lib_cell]} {
-        error "hold eco: [get_full_name $cell] can't take $name"
-    }
-}
-set flavoured {}
-foreach cell [get_cells -hierarchical *] {
-    set name [[[sta::sta_to_db_inst $cell] getMaster] getName]
-    if {[regsub {_ASAP7_75t_(L|SL)$} $name {_ASAP7_75t_R} rvt]} {
-        lappend flavoured $cell $name
-        change_cell $cell $rvt
-    }
-}
-puts "hold eco: [expr {[llength $flavoured] / 2}] LVT and SLVT cells routed as RVT"
 set restarts [route_changes]
 set clearings 0
 set markers [count_markers]
@@ -549,9 +526,6 @@ if {$markers} {
     incr clearings
     puts "hold eco: $markers markers left; [clear_wires [$design getNets]] nets lose their wires, routed again on their guides"
     incr restarts [route_changes]
-}
-foreach {cell name} $flavoured {
-    change_cell $cell $name
 }
 set markers [count_markers]
 if {$markers} {
