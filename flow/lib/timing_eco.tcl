@@ -54,9 +54,12 @@ proc faster_twin {master} {
 
 # Speed up the cells of failing setup paths
 # A cell's faster flavour has the same layout but for its implant, so the wires stay as routed. Each
-# data cell on the worst path to a failing endpoint that is not dont_touch (the top's channel port
-# buffers) moves one flavour faster, in rounds, until setup
-# meets the margin or no cell is left to change. The route repair stage's fresh route moved slack
+# data cell on the worst path to a failing endpoint moves one flavour faster, in rounds, until setup
+# meets the margin or no cell is left to change. The top's channel port buffers are dont_touch, so
+# that no repair removes, resizes or moves them, but a flavour change keeps the cell, its outline
+# and its place: they change flavour too. On top-route-10 the eight pc*_cmd_ready inputs missed
+# setup by 7.0 to 13.2 ps after this stage with their BUFx4 port buffers at RVT (34.3 ps at SS,
+# against the port band's share of 25 ps in the specification's port budget). The route repair stage's fresh route moved slack
 # by up to 40 ps, so this stage changes no wire and no placement.
 set design [ord::get_db_block]
 set setup_margin [expr {5.0 + abs($reference_shift)}]
@@ -71,7 +74,7 @@ for {set round 0} {$round < 8} {incr round} {
         foreach pin [[$end path] pins] {
             set inst [sta::sta_to_db_inst [$pin instance]]
             if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]
-                || [$inst isDoNotTouch]} {
+                || ([$inst isDoNotTouch] && ![string match BUF* [[$inst getMaster] getName]])} {
                 continue
             }
             set sta_cell([$inst getName]) [$pin instance]
