@@ -174,6 +174,7 @@ slice-final: build/gve_slice/final.gds $(SLICE_ABSTRACT_LEF) $(SLICE_ABSTRACT_LI
 -include flow/gve_top/rules.mk
 -include eco/rules.mk
 -include flow/gve_slice/eco.mk
+-include flow/gve_top/revb.mk
 -include flow/views.mk
 
 synth: synth-gve_slice $(if $(wildcard rtl/gve_top.v),synth-gve_top)
@@ -227,7 +228,8 @@ model:
 # Sign-off
 # Builds both levels to GDS, runs signoff on the slice (beside the top's flow, which needs only the
 # slice's views) and then on the top (whose levels check reads the slice's run), then the project's own
-# scripts. Each step runs even when an earlier one failed, and the target fails if any did;
+# scripts; revision B's slice ECO and its sign-off go beside the top's flow, and revision B's top
+# sign-off comes last (flow/gve_top/revb.mk). Each step runs even when an earlier one failed, and the target fails if any did;
 # build/signoff/summary.txt lists them. The slice's run takes SLICE_SIGNOFF_JOBS threads beside the
 # top's flow; the top's run has the machine to itself.
 SIGNOFF_JOBS ?= 8
@@ -241,7 +243,7 @@ signoff:
 	@$(MAKE) --no-print-directory -k -j 2 signoff-steps; status=$$?; cat build/signoff/summary.txt; \
 	    if grep -q 'exit [^0]' build/signoff/summary.txt; then exit 1; fi; exit $$status
 
-signoff-steps: own-checks
+signoff-steps: own-checks signoff-gve_top_eco
 
 # Each run's exit status goes to the summary and the recipe goes on, so the next step still runs
 signoff-gve_slice: slice-final

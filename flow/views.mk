@@ -103,6 +103,10 @@ endef
 $(eval $(call level_views,gve_slice,build/gve_slice,build/views/gve_slice))
 $(eval $(call level_views,gve_top,build/gve_top,build/views/gve_top,build/views/gve_slice))
 
+# Revision B: the slice's ECO layout and the top's layout with it (flow/gve_top/revb.mk)
+$(eval $(call level_views,gve_slice,build/gve_slice_revb,build/views/gve_slice_revb))
+$(eval $(call level_views,gve_top,build/gve_top_revb,build/views/gve_top_revb,build/views/gve_slice_revb))
+
 # The team's pin order
 pin-order: build/views/gve_slice/check/pins.match
 

@@ -40,6 +40,8 @@ $(ECO_SLICE_NETLIST): $(ECO_SLICE)/stamps/synth.stamp
 	$(PYTHON) flow/synth/cell_report.py $(@D)/stat.json gve_slice | tee $(@D)/cells.rpt
 
 # ECO stage on revision A's final database
+# At 3 threads, beside the top's flow in make signoff; the count is part of each stage's stamp.
+gve_slice_revb_THREADS ?= 3
 gve_slice_revb_SDC := $(gve_slice_SDC)
 gve_slice_revb_SDC_FILES := $(gve_slice_SDC_FILES)
 gve_slice_revb_eco_CORNERS := SS FF
