@@ -54,7 +54,11 @@ signoff-12      46194e4    gve_top    timing ECO     -33.2     -1,014    -7.0   
 slice-route-05  c4c9f9f    gve_slice  hold ECO       +22.4     0         +6.8     0         0       46,411 [26]
 signoff-13      c4c9f9f    gve_slice  hold ECO       +19.9     0         +6.8     \-        0       46,411 [27]
 top-route-09    4ac7096    gve_top    hold ECO       -15.9     \-        \-       5         74      [28]
-eco-trial-01    b430c41    gve_slice  revision B ECO +6.3      0         +5.4     0         0       100 added [29]
+eco-trial-01    b430c41    gve_slice  revision B     +6.3      0         +5.4     0         0       100 added [29]
+top-route-10    8f980a2    gve_top    hold ECO       -17.7     \-        -21.2    0         45      [30]
+dr0-probe       4ac7096    gve_top    detail route   \-        \-        \-       \-        \-      [31]
+eco-02          b8d425e    gve_slice  revision B     +6.3      0         +5.4     0         0       100 added [32]
+signoff-14b     b8d425e    gve_slice  revision B     +6.3      0         +5.4     \-        0       [33]
 ==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
 
 From ``slice-cts-01`` on, slack and hold are with the built tree and placement
@@ -135,7 +139,15 @@ worktree on the views of ``slice-route-05``; the flow's functional setup
 after the timing ECO; the hold ECO's detailed route left 74 markers and the
 stage stopped, so the run has no final layout. [29] Revision B's ECO stage on
 ``slice-route-05``'s final slice, the stage's own timing; no final stage or
-sign-off yet.
+sign-off yet. [30] The top on ``slice-route-05``'s views, commits ``8f980a2``
+to ``38de052``; the flow's functional setup after the timing ECO (core reset
+into slice 3) and its hold at FF with ``scan_en`` free; the hold ECO's route
+left 45 markers, routed afresh as well, so the run has no final layout
+(``runs/route-10.rst``). [31] A detailed route of ``top-route-09``'s timing
+ECO database as written: it stopped with DRT-1231. [32] Revision B's ECO,
+final stage, GDS, views and ``make eco-equiv`` (passed), at 3 threads. [33]
+SIGNOFF FAIL on the design check alone (the bench's bind into the
+accumulator macros); 28 checks pass; recorded.
 
 A star marks RTL of that commit run with flow scripts from before they were
 committed.
@@ -185,6 +197,8 @@ The records in this folder, by title:
   strip over slice 0, and both levels' sign-off.
 - Closure, second pass: the hold ECO at both levels, the slice's passing
   sign-off, and the timing ECO's setup guard at the top.
+- Closure, third pass: the top's clock branches and its hold ECO's
+  detailed route, and revision B's first sign-off.
 
 The pictures in ``runs/pictures`` are drawn by ``make pictures`` from the
 placed databases (``scripts/layout_boxes.tcl`` and
