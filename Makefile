@@ -234,7 +234,7 @@ model:
 # top's flow; the top's run has the machine to itself.
 SIGNOFF_JOBS ?= 8
 SLICE_SIGNOFF_JOBS ?= 3
-OWN_CHECKS := scan-sim xcheck flat-sta targets route-report clock-report
+OWN_CHECKS := scan-sim xcheck flat-sta targets route-report clock-report scan-sim-revb xcheck-revb
 
 .PHONY: signoff signoff-steps signoff-gve_slice signoff-gve_top own-checks
 signoff:
@@ -254,7 +254,7 @@ signoff-gve_top: top-final signoff-gve_slice
 	@signoff run signoff/gve_top.toml -j $(SIGNOFF_JOBS) --record > build/signoff/gve_top.log 2>&1; \
 	    echo "signoff gve_top: exit $$? ($$(tail -n 1 build/signoff/gve_top.log))" >> build/signoff/summary.txt
 
-own-checks: signoff-gve_top
+own-checks: signoff-gve_top signoff-gve_slice_eco
 	@for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory -j 1 $$check > build/signoff/$$check.log 2>&1; \
 	    echo "$$check: exit $$?" >> build/signoff/summary.txt; \

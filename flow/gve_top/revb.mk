@@ -53,3 +53,16 @@ signoff-gve_top_eco: top-revb-final signoff-gve_slice_eco signoff-gve_top own-ch
 	@mkdir -p build/signoff
 	@signoff run signoff/gve_top_eco.toml -j $(SIGNOFF_JOBS) --record > build/signoff/gve_top_eco.log 2>&1; \
 	    echo "signoff gve_top_eco: exit $$? ($$(tail -n 1 build/signoff/gve_top_eco.log))" >> build/signoff/summary.txt
+
+# Own checks on revision B
+# Scan shift through every chain of revision B's slice (chain 0 holds the three new flops) and of the top
+# around it, and the four-state check on the patched RTL and on revision B's final netlists.
+.PHONY: scan-sim-revb xcheck-revb
+scan-sim-revb: $(ECO_SLICE)/final.v $(ECO_SLICE_CHAINS_REVB) $(TOP_REVB)/final.v build/gve_top/scan/chains.txt
+	bash scripts/scan_sim.sh gve_slice build/sims/scan/gve_slice_revb $(ECO_SLICE)/final.v $(ECO_SLICE_CHAINS_REVB)
+	bash scripts/scan_sim.sh gve_top build/sims/scan/gve_top_revb $(TOP_REVB)/final.v build/gve_top/scan/chains.txt \
+	    $(ECO_SLICE)/final.v $(ECO_SLICE_CHAINS_REVB)
+
+xcheck-revb: $(ECO_SLICE)/patched $(ECO_SLICE)/final.v $(TOP_REVB)/final.v
+	bash scripts/xcheck.sh rtl build/sims/xcheck/rtl_revb $(ECO_SLICE_SRC)/rtl
+	bash scripts/xcheck.sh netlist build/sims/xcheck/final_revb $(TOP_REVB)/final.v $(ECO_SLICE)/final.v

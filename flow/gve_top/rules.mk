@@ -53,6 +53,8 @@ build/gve_top/final.gds: build/gve_slice/final.gds
 # Build the slice views before any stage hashes them
 $(foreach stage,floorplan power global_place repair detail_place stitch cts global_route detail_route route_repair timing_eco hold_eco final,build/gve_top/stamps/$(stage).stamp): $(gve_top_VIEWS)
 build/gve_top/stamps/stitch.stamp: build/gve_slice/scan/chains.txt
+build/gve_top/scan/chains.txt: build/gve_top/stitch.odb
+	@test -f $@
 
 .PHONY: top-place top-sources top-final
 top-final: build/gve_top/final.gds
