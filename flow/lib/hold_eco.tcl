@@ -7,8 +7,7 @@ source flow/lib/net_names.tcl
 set work [file dirname $report_file]
 set drc_report $work/${stage}_drc.rpt
 set congestion_report $work/congestion_$stage.rpt
-set route_log $work/${stage}_detail_route.log
-file delete $drc_report $congestion_report $route_log
+file delete $drc_report $congestion_report {*}[glob -nocomplain $work/${stage}_detail_route_*.log]
 
 set design [ord::get_db_block]
 # The slice's endpoints read up to 4.3 ps less hold in flat timing than alone (signoff-12), so
@@ -19,43 +18,35 @@ set max_rounds 3
 set hold_buffer BUFx2_ASAP7_75t_R
 
 # Cut resistances from the kit's RC table
-proc cut_resistances {} {
-    set stream [open $::flow_platform/setRC.tcl]
-    set cuts {}
-    foreach line [split [read $stream] \n] {
-        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohms]} {
-            dict set cuts $cut [expr {$kohms * 1000.0}]
-        }
-    }
-    close $stream
-    if {![dict size $cuts]} {
-        error "hold eco: no cut resistance in $::flow_platform/setRC.tcl"
-    }
-    return $cuts
-}
+source flow/lib/hold_cuts.tcl
 
 # Extract in a session of its own
 # extract_parasitics drops the router's patches from the database (see the extraction stage), so a
 # copy is extracted by the extraction stage's script in a child session. The technology LEF gives the
 # cuts no resistance, and sign-off's extraction sets each from the kit's RC table; the copy gets the
-# same values, and this stage's layout keeps those it had.
-proc read_extracted {label} {
+# same values, and this stage's layout keeps those it had. COPY, when given, is such a copy written
+# by the route's own session.
+proc read_extracted {label {copy ""}} {
     global block stage work flow_threads
-    set tech [ord::get_db_tech]
-    set kept {}
-    dict for {cut ohms} [cut_resistances] {
-        set layer [$tech findLayer $cut]
-        if {$layer eq "NULL"} {
-            error "hold eco: no cut layer $cut in the technology"
-        }
-        dict set kept $cut [$layer getResistance]
-        $layer setResistance $ohms
-    }
-    set odb $work/${stage}_$label.odb
     set spef $work/${stage}_$label.spef
-    write_db $odb
-    dict for {cut ohms} $kept {
-        [$tech findLayer $cut] setResistance $ohms
+    if {$copy eq ""} {
+        set tech [ord::get_db_tech]
+        set kept {}
+        dict for {cut ohms} [cut_resistances] {
+            set layer [$tech findLayer $cut]
+            if {$layer eq "NULL"} {
+                error "hold eco: no cut layer $cut in the technology"
+            }
+            dict set kept $cut [$layer getResistance]
+            $layer setResistance $ohms
+        }
+        set odb $work/${stage}_$label.odb
+        write_db $odb
+        dict for {cut ohms} $kept {
+            [$tech findLayer $cut] setResistance $ohms
+        }
+    } else {
+        set odb $copy
     }
     exec env BLOCK=$block STAGE=extract_${stage}_$label SCRIPT=lib/extract INPUT=$odb OUTPUT= \
         REPORT=$work/extract_${stage}_$label.rpt SDC=$::env(SDC) CORNER=SS TREE_BUILT=1 SPEF=$spef \
@@ -440,11 +431,16 @@ puts "hold eco: [llength $rerouted] nets routed again"
 # Without -allow_congestion the router stops with GRT-0232 on any overflow.
 global_route -end_incremental -congestion_report_file $congestion_report
 
-# Route, and route again where a pin lost its access
+# Route in a session of its own, and again where a pin lost its access
 # An ECO's detailed route on a routed block can stop with DRT-1231 (a pin without access point) on
-# a net that the ECO did not touch. The router writes nothing back when it stops, so the nets of that
-# pin's cell lose their wires too and the route starts again; the pin is read from the router's log.
-# After three such restarts every signal wire is removed and the layout is routed on its guides.
+# a net that the ECO did not touch. A second detailed_route in the same session does not read the
+# layout again: it goes on from the router's own state of the stopped run, and the nets whose wires
+# were removed in between keep their old shapes there. On this layout's first form (top-route-09,
+# top-route-10 and this machine's slice of 4536d06) the restarted route then held the same markers
+# from round to round, 74, 45 and 18, and a route of every net afresh in the same session came back to
+# the same 18 at the same places. So each route runs in a new session (flow/lib/hold_route.tcl) on
+# the layout as written; where it stops on DRT-1231, the nets of that pin's cell lose their wires
+# here and the route runs again, at most three times.
 proc access_failure_pin {log} {
     if {![file exists $log]} {
         return ""
@@ -477,36 +473,10 @@ proc clear_wires {nets} {
     return $cleared
 }
 
-# Detailed route, restarted where a pin lost its access; returns the restarts
-proc route_changes {} {
-    global route_log drc_report
-    set design [ord::get_db_block]
-    set restarts 0
-    while {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 19 \
-            -save_guide_updates -verbose 1]} message]} {
-        flush stdout
-        set pin [access_failure_pin $route_log]
-        if {![string match *DRT-1231* $message] || $pin eq ""} {
-            error "hold eco: detailed routing stopped: $message"
-        }
-        incr restarts
-        if {$restarts > 3} {
-            error "hold eco: detailed routing stopped again after the layout was routed afresh: $message"
-        }
-        set inst [find_named Inst [join [lrange [split $pin /] 0 end-1] /]]
-        if {$inst eq "NULL"} {
-            error "hold eco: no cell for the pin $pin of DRT-1231"
-        }
-        set nets [expr {$restarts < 3 ? [lmap iterm [$inst getITerms] {$iterm getNet}] : [$design getNets]}]
-        puts "hold eco: $pin had no access point; [clear_wires $nets] nets lose their wires, restart $restarts"
-    }
-    return $restarts
-}
-
 proc count_markers {} {
     global drc_report
     if {![file exists $drc_report]} {
-        return 0
+        error "hold eco: the router wrote no marker report ($drc_report)"
     }
     set stream [open $drc_report]
     set markers [regexp -all -line {^\s*violation type} [read $stream]]
@@ -514,39 +484,61 @@ proc count_markers {} {
     return $markers
 }
 
-# Route, and route again on the guides where the router leaves markers
-# top-route-09's hold ECO left 74 markers from the third to the twentieth round, each round taking no
-# time. A trial that removed the wires of every net within 2 um of a marker (2,528 nets) came back
-# to the same 74 markers at the same places, so the incremental route is not tried again: every
-# signal wire is removed and the layout is routed on its guides, as the first detailed route was.
-set restarts [route_changes]
-set clearings 0
-set markers [count_markers]
-if {$markers} {
-    incr clearings
-    puts "hold eco: $markers markers left; [clear_wires [$design getNets]] nets lose their wires, routed again on their guides"
-    incr restarts [route_changes]
+set route_input $work/${stage}_unrouted.odb
+set routed $work/${stage}_routed.odb
+set routed_rc $work/${stage}_routed_rc.odb
+set restarts 0
+while 1 {
+    write_db $route_input
+    file delete $drc_report $routed $routed_rc
+    set log $work/${stage}_detail_route_$restarts.log
+    set failed [catch {exec env BLOCK=$block STAGE=${stage}_route SCRIPT=lib/hold_route INPUT=$route_input \
+        OUTPUT=$routed RC_OUTPUT=$routed_rc DRC_REPORT=$drc_report REPORT=$work/${stage}_route.rpt \
+        SDC=$::env(SDC) CORNER=SS TREE_BUILT=1 \
+        openroad -exit -no_init -threads $flow_threads flow/lib/stage.tcl > $log 2>@1} message]
+    if {!$failed && [file exists $routed] && [file exists $routed_rc]} {
+        break
+    }
+    set pin [access_failure_pin $log]
+    if {$pin eq ""} {
+        error "hold eco: detailed routing stopped ($log): $message"
+    }
+    incr restarts
+    if {$restarts > 3} {
+        error "hold eco: detailed routing stopped on DRT-1231 a fourth time ($log)"
+    }
+    set inst [find_named Inst [join [lrange [split $pin /] 0 end-1] /]]
+    if {$inst eq "NULL"} {
+        error "hold eco: no cell for the pin $pin of DRT-1231"
+    }
+    puts "hold eco: $pin had no access point; [clear_wires [lmap iterm [$inst getITerms] {$iterm getNet}]] nets lose their wires, restart $restarts"
 }
+file delete $route_input
 set markers [count_markers]
 if {$markers} {
     error "hold eco: detailed routing left $markers markers ($drc_report)"
 }
-foreach name $rerouted {
-    set net [$design findNet $name]
-    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
-        error "hold eco: net $name has no wires after detailed routing"
-    }
-}
-puts "hold eco: [llength $rerouted] nets routed, no markers, $restarts restarts, $clearings clearings"
+puts "hold eco: [llength $rerouted] nets routed in a session of their own, no markers, $restarts restarts"
 
 # Time the routed result
-read_extracted after
+read_extracted after $routed_rc
 set after [timing_summary]
 puts "hold eco: $added buffers; before, $before"
 puts "hold eco: $added buffers; after, $after"
 set report [open $report_file a]
-puts $report "hold eco: $added buffers, [llength $rerouted] nets routed again, $restarts restarts, $clearings clearings"
+puts $report "hold eco: $added buffers, [llength $rerouted] nets routed again, $restarts restarts"
 puts $report "hold eco: after, $after"
 close $report
 report_timing $report_file 10
 report_stage $report_file
+
+# The stage's layout is the routed one
+# This session holds the layout before the route, so the stage driver writes nothing and the route's
+# session's database becomes the stage's output.
+if {$::env(OUTPUT) ne ""} {
+    file copy -force $routed $::env(OUTPUT).partial
+    file rename -force $::env(OUTPUT).partial $::env(OUTPUT)
+    puts "flow: wrote $::env(OUTPUT) from the route's session"
+    set ::env(OUTPUT) ""
+}
+file delete $routed
