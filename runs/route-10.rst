@@ -1,14 +1,16 @@
 Closure, third pass: the top's hold ECO route, revision B's first sign-off
 ==========================================================================
 
-Runs ``top-route-10``, ``dr0-probe``, ``eco-02`` and ``signoff-14b``
---------------------------------------------------------------------
+Runs ``top-route-10``, ``dr0-probe``, ``eco-02``, ``signoff-14b`` and ``slice-route-06``
+----------------------------------------------------------------------------------------
 
 This pass takes the top's stop of ``top-route-09`` (its hold ECO's detailed
 route held 74 markers) and brings revision B's slice to its first sign-off.
 The slice itself was rebuilt from its route repair database with the
 scripts of ``8f980a2``: its hold ECO database came out byte for byte as that
-of ``signoff-13``, so the slice's sign-off of ``signoff-13`` stands for it.
+of ``signoff-13``, so the slice's sign-off of ``signoff-13`` stood for it until the
+slice was built again from synthesis on a new machine (``slice-route-06``,
+below).
 
 Top clock tree: far flops and long branch nets
 ----------------------------------------------
@@ -76,9 +78,10 @@ its 74 markers (2,528 nets) came back to the same 74 markers; at 5 um it did
 not finish.
 
 The timing ECO's hold pass also changes INVx1 to INVxp67 and INVxp33, whose
-input pin is smaller than INVx1's; it checks only that the routed access
-point lies inside the new pin. Whether those changes take a neighbour's
-access point away is the next suspect; it has not been tested.
+input pin is smaller than INVx1's. The slice's timing ECO of
+``slice-route-06`` (below) made no such change and its hold ECO held
+markers all the same; the cause lay in the restarts (below), not in the
+cells.
 
 Shift-mode probe
 ----------------
@@ -106,6 +109,44 @@ clock-tree sinks and the 513 placement changes), slack (setup +6.3 ps, hold
 leaves out the accumulator monitor, whose bind into the accumulator macros
 the design check refuses (``597eb41``); the project's own revision B bench
 keeps it. A second run was under way when the machine stopped.
+
+Run ``slice-route-06``: the slice from synthesis on a new machine
+-----------------------------------------------------------------
+
+``make slice-final`` at 8 threads from an empty build folder (commits
+``4536d06`` to ``d9f32f8``). The stages up to route repair read the same
+scripts and settings as ``slice-route-04`` (``46194e4``), yet the layout
+differs: 46,398 cells after the timing ECO against 46,342, and 665 hold
+buffers in route repair's own pass. The cause is not known; the tool reports
+the same version string (26Q2). The timing ECO made 225 flavour changes and
+none for hold, and left hold at -1.7 ps (SS) and -0.4 ps (FF).
+
+The hold ECO put 20 buffers before the endpoints under its 7 ps margin. Its
+detailed route stopped with DRT-1231 on ``u_accum0/complete_data[74]``'s D
+pin in the second round, the stage removed that cell's five nets' wires and
+routed again in the same session, and the route held 18 markers from its
+tenth round to its twentieth. With every signal wire removed (44,736 nets),
+the route on the guides came back to the same 18 markers at the same
+coordinates, as the top's did in ``top-route-10`` (45). The router's log
+shows why: the second ``detailed_route`` of a session does not read the
+layout again (no "Reading design" line), so it goes on from the stopped
+run's own state, and the wires removed in the database in between are still
+there for it.
+
+Two probes, each a detailed route in a new session of a database as
+written, found no marker and no DRT-1231: route repair's and the timing
+ECO's databases of this run. So the slice's timing ECO database routes
+clean, and DRT-1231 comes with the hold ECO's edits.
+
+The hold ECO now runs each detailed route in a session of its own on the
+layout as written (``flow/lib/hold_route.tcl``, ``d9f32f8``), and after a
+DRT-1231 removes the wires of the failing cell's nets and starts a new
+session. On this slice the first session stopped on the same pin, and the
+second routed the 40 changed nets clean in two rounds:
+
+    hold eco: u_accum0/complete_data\[74\]$_DFF_P_/D had no access point; 5 nets lose their wires, restart 1
+    hold eco: 40 nets routed in a session of their own, no markers, 1 restarts
+    hold eco: 20 buffers; after, functional: hold SS 9.8 hold FF 6.9 setup SS 21.5 setup FF 270.2 free: hold SS 9.8 hold FF 6.9 ps
 
 What is left
 ------------
