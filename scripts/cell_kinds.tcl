@@ -114,7 +114,8 @@ proc cell_kind {inst} {
     if {$leaf eq [$inst getName] && [regexp {^(input|output)([0-9]+$|_)} $leaf]} {
         return "port buffers"
     }
-    if {[regexp {^hold[0-9]+$} $leaf]} {
+    # Route repair's hold buffers, and the hold ECO stage's (hold_eco_bufN)
+    if {[regexp {^hold[0-9]+$} $leaf] || [regexp {^hold_eco_buf[0-9]+$} $leaf]} {
         return "hold buffers"
     }
     if {[regexp "^([join $repair_prefixes |])\[0-9\]+\$" $leaf]} {
