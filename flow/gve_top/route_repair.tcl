@@ -171,15 +171,16 @@ puts "route repair: $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file build/$block/reports/congestion_route_repair.rpt
 puts "route repair: incremental global route of $rerouted nets ended without overflow"
 
-# Route, and route again where a pin lost its access
+# Route in a session of its own, and again where a pin lost its access
 # On top-route-06's detailed route, the first trial of this stage stopped in the third round with
 # DRT-1231 (u_tree/input_path[2].fifo_entry1[209]$_DFF_P_/D without an access point), on a register
-# that the repair had not touched. The router writes nothing back when it stops, so the nets of that
-# pin's cell lose their wires too and the route starts again; the pin is read from this stage's log,
-# which make writes as the stage runs. After three such restarts every signal wire is removed and
-# the whole layout is routed on its guides.
-proc access_failure_pin {} {
-    set log build/$::block/logs/$::stage.log
+# that the repair had not touched. A second detailed_route in the same session does not read the
+# layout again but goes on from the stopped run's own state, where removed wires stay: on
+# top-route-11 three restarts in one session, the last with every signal wire removed, held 6,345
+# markers from the fifth round to the last. So each route runs in a new session
+# (flow/gve_top/route_session.tcl) on the layout as written; where it stops on DRT-1231, the nets of
+# that pin's cell lose their wires here and the route runs again, at most three times.
+proc access_failure_pin {log} {
     if {![file exists $log]} {
         return ""
     }
@@ -190,18 +191,28 @@ proc access_failure_pin {} {
     # The log names the cell as the database does, brackets escaped
     return [expr {[llength $pins] ? [lindex $pins end] : ""}]
 }
+set work build/$block/reports
+set drc_report $work/route_repair_drc.rpt
+set route_input $work/route_repair_unrouted.odb
+set routed $work/route_repair_routed.odb
 set restarts 0
-while {[catch {detailed_route -output_drc build/$block/reports/route_repair_drc.rpt -droute_end_iter 19 \
-        -save_guide_updates -verbose 1} message]} {
-    flush stdout
-    after 2000
-    set pin [access_failure_pin]
-    if {![string match *DRT-1231* $message] || $pin eq ""} {
-        error "route repair: detailed routing stopped: $message"
+while 1 {
+    write_db $route_input
+    file delete $drc_report $routed
+    set log build/$block/logs/route_repair_route_$restarts.log
+    set failed [catch {exec env BLOCK=$block STAGE=route_repair_route SCRIPT=gve_top/route_session INPUT=$route_input \
+        OUTPUT=$routed DRC_REPORT=$drc_report REPORT=$work/route_repair_route.rpt SDC=$::env(SDC) CORNER=SS \
+        TREE_BUILT=1 openroad -exit -no_init -threads $flow_threads flow/lib/stage.tcl > $log 2>@1} message]
+    if {!$failed && [file exists $routed]} {
+        break
+    }
+    set pin [access_failure_pin $log]
+    if {$pin eq ""} {
+        error "route repair: detailed routing stopped ($log): $message"
     }
     incr restarts
     if {$restarts > 3} {
-        error "route repair: detailed routing stopped again after the layout was routed afresh: $message"
+        error "route repair: detailed routing stopped on DRT-1231 a fourth time ($log)"
     }
     set cell [join [lrange [split $pin /] 0 end-1] /]
     set inst [$design findInst $cell]
@@ -212,7 +223,7 @@ while {[catch {detailed_route -output_drc build/$block/reports/route_repair_drc.
         error "route repair: no cell for the pin $pin of DRT-1231"
     }
     set cleared 0
-    foreach net [expr {$restarts < 3 ? [lmap iterm [$inst getITerms] {$iterm getNet}] : [$design getNets]}] {
+    foreach net [lmap iterm [$inst getITerms] {$iterm getNet}] {
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr cleared
@@ -220,4 +231,23 @@ while {[catch {detailed_route -output_drc build/$block/reports/route_repair_drc.
     }
     puts "route repair: $pin had no access point; $cleared nets lose their wires, restart $restarts"
 }
+file delete $route_input
+if {![file exists $drc_report]} {
+    error "route repair: the router wrote no marker report ($drc_report)"
+}
+set stream [open $drc_report]
+set markers [regexp -all -line {^\s*violation type} [read $stream]]
+close $stream
+puts "route repair: routed in a session of its own, $markers markers, $restarts restarts"
 report_stage $report_file
+
+# The stage's layout is the routed one
+# This session holds the layout before the route, so the stage driver writes nothing and the route's
+# session's database becomes the stage's output.
+if {$::env(OUTPUT) ne ""} {
+    file copy -force $routed $::env(OUTPUT).partial
+    file rename -force $::env(OUTPUT).partial $::env(OUTPUT)
+    puts "flow: wrote $::env(OUTPUT) from the route's session"
+    set ::env(OUTPUT) ""
+}
+file delete $routed

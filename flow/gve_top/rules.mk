@@ -38,7 +38,7 @@ $(eval $(call stage_rules,gve_top,stitch,gve_top/scan,build/gve_top/detail_place
 $(eval $(call stage_rules,gve_top,cts,gve_top/clock,build/gve_top/stitch.odb,$(gve_top_VIEWS) flow/lib/clock.tcl flow/lib/trunks.tcl flow/gve_top/trunk_balance.tcl flow/gve_top/func_setup.tcl))
 $(eval $(call stage_rules,gve_top,global_route,gve_top/route,build/gve_top/cts.odb,$(gve_top_VIEWS) flow/lib/route.tcl flow/lib/trunks.tcl flow/gve_top/trunk_balance.tcl flow/gve_top/func_setup.tcl flow/gve_top/route_layers.tcl))
 $(eval $(call stage_rules,gve_top,detail_route,lib/detail_route,build/gve_top/global_route.odb,$(gve_top_VIEWS)))
-$(eval $(call stage_rules,gve_top,route_repair,gve_top/route_repair,build/gve_top/detail_route.odb,$(gve_top_VIEWS) flow/lib/net_names.tcl flow/gve_top/func_setup.tcl flow/gve_top/route_layers.tcl flow/lib/trunks.tcl flow/gve_top/trunk_balance.tcl))
+$(eval $(call stage_rules,gve_top,route_repair,gve_top/route_repair,build/gve_top/detail_route.odb,$(gve_top_VIEWS) flow/lib/net_names.tcl flow/gve_top/route_session.tcl flow/gve_top/func_setup.tcl flow/gve_top/route_layers.tcl flow/lib/trunks.tcl flow/gve_top/trunk_balance.tcl))
 # The slice's timing ECO on the repaired top: flavour changes only, judged on a SPEF of its own
 $(eval $(call extract_rules,gve_top))
 $(eval $(call stage_rules,gve_top,timing_eco,lib/timing_eco,build/gve_top/route_repair.odb,$(gve_top_VIEWS) build/gve_top/route_repair.spef flow/lib/net_names.tcl))
