@@ -314,7 +314,7 @@ index 186ffe4..d7b0842 100644
      always @(posedge clk) begin
          if (!local_rst_n) begin
 diff --git a/tb/gve_tb.sv b/tb/gve_tb.sv
-index 8a40a58..714bdf6 100644
+index 8a40a58..9429a37 100644
 --- a/tb/gve_tb.sv
 +++ b/tb/gve_tb.sv
 @@ -370,6 +370,9 @@ module gve_tb;
@@ -503,22 +503,27 @@ index 8a40a58..714bdf6 100644
        default: fail("bench/test", $sformatf("no test named %s", test));
      endcase
  
-@@ -2170,6 +2300,9 @@ module gve_tb;
+@@ -2170,6 +2300,14 @@ module gve_tb;
      rst_n = 1;
      bench_running = 1;
      channel_ready_enable = 1;
 +`ifdef GVE_REV_B
 +    accumulators_watched = 1;
++    if (!ACCUMULATORS_MONITORED) begin
++      note("masked accumulator writes are not checked: the bench is built without the accumulator monitor");
++    end else if (accumulator_monitors != 32) begin
++      fail("bench/monitor", $sformatf("the accumulator monitor watches %0d macros, not 32", accumulator_monitors));
++    end
 +`endif
      rst_axi_n = 1;
      idle_cycles(80);
      while (script.size() > 0 && !ended) begin
 diff --git a/tb/gve_tb_accum_monitor.sv b/tb/gve_tb_accum_monitor.sv
 new file mode 100644
-index 0000000..a35ce88
+index 0000000..f94c5fa
 --- /dev/null
 +++ b/tb/gve_tb_accum_monitor.sv
-@@ -0,0 +1,44 @@
+@@ -0,0 +1,47 @@
 +// Accumulator write monitor
 +
 +module gve_tb_accum_monitor (
@@ -541,6 +546,9 @@ index 0000000..a35ce88
 +    slice = path_digit(path, "u_slice");
 +    pc = path_digit(path, "u_accum");
 +    macro = path_digit(path, "g_macro[");
++    if (slice >= 0 && pc >= 0 && macro >= 0) begin
++      accumulator_monitors++;
++    end
 +  end
 +
 +  // Check every write that leaves a lane out
@@ -564,10 +572,10 @@ index 0000000..a35ce88
 +    .write_mask    (wmask_in)
 +);
 diff --git a/tb/gve_tb_pkg.sv b/tb/gve_tb_pkg.sv
-index 17e4c89..0cb0818 100644
+index 17e4c89..6540394 100644
 --- a/tb/gve_tb_pkg.sv
 +++ b/tb/gve_tb_pkg.sv
-@@ -87,5 +87,102 @@ package gve_tb_pkg;
+@@ -87,5 +87,119 @@ package gve_tb_pkg;
      end
      return t.groups > slice ? (t.groups - slice + 3) / 4 : 0;
    endfunction
@@ -588,8 +596,22 @@ index 17e4c89..0cb0818 100644
 +  bit accumulators_watched;
 +  longint masked_writes_seen;
 +
++  // Whether the accumulator monitor is bound
++  // Sign-off's bench may not reach inside the design, so it is built with GVE_NO_ACCUM_MONITOR and leaves the
++  // masked writes unchecked, saying so in its log; the project's own revision B runs bind the monitor to all 32
++  // accumulator macros and require each of them.
++`ifdef GVE_NO_ACCUM_MONITOR
++  localparam bit ACCUMULATORS_MONITORED = 0;
++`else
++  localparam bit ACCUMULATORS_MONITORED = 1;
++`endif
++  int accumulator_monitors;
++
 +  // Expect the masked last writes of a tile
 +  function automatic void expect_masked_writes(tile t);
++    if (!ACCUMULATORS_MONITORED) begin
++      return;
++    end
 +    for (int slice = 0; slice < 4; slice++) begin
 +      for (int pc = 0; pc < 2; pc++) begin
 +        int index = 2 * slice + pc;
@@ -639,6 +661,9 @@ index 17e4c89..0cb0818 100644
 +
 +  // Check that a tile whose results have left made all its masked writes
 +  function automatic void check_masked_writes_done(int index);
++    if (!ACCUMULATORS_MONITORED) begin
++      return;
++    end
 +    for (int slice = 0; slice < 4; slice++) begin
 +      for (int pc = 0; pc < 2; pc++) begin
 +        for (int macro = 0; macro < 4; macro++) begin

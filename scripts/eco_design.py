@@ -6,8 +6,9 @@ Writes a copy of DESIGN whose sources are those of the patched copy in SOURCES, 
 revision B mode, and whose runs are the RUNs (test=NAME,KEY=VALUE).
 
 Sign-off's bench may not reach inside the design, so the accumulator monitor, which binds to the write
-pins of every accumulator macro, is left out here; the project's own revision B bench runs (eco/rules.mk)
-keep it.
+pins of every accumulator macro, is left out here, and the bench is built with GVE_NO_ACCUM_MONITOR, under
+which it expects no masked write and says in its log that it checks none. The masks show at no port, so
+only the project's own revision B bench runs (eco/rules.mk), which keep the monitor, check them.
 """
 
 import json
@@ -32,7 +33,7 @@ def main():
 
     # Build the bench in revision B mode
     bench["files"] = files
-    bench["defines"] = ["GVE_REV_B"]
+    bench["defines"] = ["GVE_REV_B", "GVE_NO_ACCUM_MONITOR"]
     bench["plusargs"] = [" ".join(f"+{word}" for word in run.split(",")) for run in runs]
 
     with open(out_file, "w") as stream:
