@@ -179,7 +179,8 @@ puts "route repair: incremental global route of $rerouted nets ended without ove
 # top-route-11 three restarts in one session, the last with every signal wire removed, held 6,345
 # markers from the fifth round to the last. So each route runs in a new session
 # (flow/gve_top/route_session.tcl) on the layout as written; where it stops on DRT-1231, the nets of
-# that pin's cell lose their wires here and the route runs again, at most three times.
+# that pin's cell and its row neighbours lose their wires here and the route runs again, at most
+# ten times.
 proc access_failure_pin {log} {
     if {![file exists $log]} {
         return ""
@@ -190,6 +191,22 @@ proc access_failure_pin {log} {
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
     # The log names the cell as the database does, brackets escaped
     return [expr {[llength $pins] ? [lindex $pins end] : ""}]
+}
+# The cell INST and the cells whose outline lies within MARGIN um of it, in its row
+proc cells_beside {inst margin} {
+    set block [ord::get_db_block]
+    set reach [expr {round($margin * [$block getDbUnitsPerMicron])}]
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set cells {}
+    foreach other [$block getInsts] {
+        set b [$other getBBox]
+        if {[$b xMax] >= $x0 && [$b xMin] <= $x1 && [$b yMax] > [$box yMin] && [$b yMin] < [$box yMax]} {
+            lappend cells $other
+        }
+    }
+    return $cells
 }
 set work build/$block/reports
 set drc_report $work/route_repair_drc.rpt
@@ -211,8 +228,8 @@ while 1 {
         error "route repair: detailed routing stopped ($log): $message"
     }
     incr restarts
-    if {$restarts > 3} {
-        error "route repair: detailed routing stopped on DRT-1231 a fourth time ($log)"
+    if {$restarts > 10} {
+        error "route repair: detailed routing stopped on DRT-1231 an eleventh time ($log)"
     }
     set cell [join [lrange [split $pin /] 0 end-1] /]
     set inst [$design findInst $cell]
@@ -222,14 +239,23 @@ while 1 {
     if {$inst eq "NULL"} {
         error "route repair: no cell for the pin $pin of DRT-1231"
     }
+    # The nets of the cell and of the cells beside it in its row lose their wires: top-route-11 stopped on
+    # four different registers of u_tree in turn when only the failing cell's nets were cleared.
+    set cells [cells_beside $inst 1.0]
+    set nets {}
+    foreach cell $cells {
+        foreach iterm [$cell getITerms] {
+            lappend nets [$iterm getNet]
+        }
+    }
     set cleared 0
-    foreach net [lmap iterm [$inst getITerms] {$iterm getNet}] {
+    foreach net [lsort -unique $nets] {
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr cleared
         }
     }
-    puts "route repair: $pin had no access point; $cleared nets lose their wires, restart $restarts"
+    puts "route repair: $pin had no access point; $cleared nets of [llength $cells] cells lose their wires, restart $restarts"
 }
 file delete $route_input
 if {![file exists $drc_report]} {
