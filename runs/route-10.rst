@@ -148,6 +148,63 @@ second routed the 40 changed nets clean in two rounds:
     hold eco: 40 nets routed in a session of their own, no markers, 1 restarts
     hold eco: 20 buffers; after, functional: hold SS 9.8 hold FF 6.9 setup SS 21.5 setup FF 270.2 free: hold SS 9.8 hold FF 6.9 ps
 
+Sign-off of ``slice-route-06``: ``signoff-15``
+----------------------------------------------
+
+``make signoff-gve_slice`` on ``slice-route-06``'s final slice, 3 threads
+beside the top's flow, 30 minutes, recorded:
+
+    SIGNOFF PASS gve_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +15.4 ps at SS, hold +7.5 ps, 43,453 timed endpoints, 348,660 um of
+wire, 94.5 mW; 46,409 placed cells (``scripts/cell_kinds.tcl``): 22,953
+logic, 7,932 scan flops, 2,205 clock tree, 2,348 taps, 512 ties, 1,545
+port buffers, 5,619 hold buffers (20 of them the hold ECO's) and 3,295
+other repair.
+
+Revision B on ``slice-route-06``: ``eco-03`` and ``signoff-15b``
+----------------------------------------------------------------
+
+``make slice-revb`` at 3 threads: 100 cells added, 0 moved, 513 removed,
+127 changed nets routed with no marker and no restart, ``make eco-equiv``
+PASS, and revision B's slice abstract is the same file as revision A's. The
+stage's own timing read setup +0.9 ps at SS over every path (+27.7 ps
+through the new cells) and hold +7.1 ps at FF.
+
+The first sign-off run failed bench, gatesim, coverage and mutants, all on
+one line:
+
+    fail run/test=revb_rows: BENCH FAIL accumulator/mask_missing, after: ERROR cycle 261: accumulator/mask_missing: tile 0's results have left, but slice 0 pc0 never wrote lanes 0 and 1 of entry 1 with lanes 01
+
+With the accumulator monitor left out of sign-off's bench (``597eb41``),
+the bench still expected every masked write and had nothing to see them.
+The masks show at no port, so sign-off's bench (built with
+``GVE_NO_ACCUM_MONITOR``) now expects none and says so in its log; the own
+bench (``make eco-bench``, 12 runs, PASS) binds the monitor and requires all
+32 accumulator macros. So revision B's masked writes are checked only by the
+own bench, not by sign-off's bench and gatesim. The other 25 checks passed,
+slack among them (setup +0.9 ps, hold +7.5 ps), and frozen with its 3
+clock-tree and 513 placement exceptions.
+
+Run ``top-route-11``
+--------------------
+
+The top from its floorplan on ``slice-route-06``'s views at 12 threads
+(``d9f32f8``). Clock tree: four branch buffers, one of them on a leaf net
+whose sink lay 267 um from its driver; no far sink moved. The detailed route
+ended clean. Route repair routed 1,370 nets again, stopped three times on
+DRT-1231 and, restarting in the same session with every wire removed the
+third time, held 6,345 markers from its fifth round to its last; the timing
+ECO then stopped on ODB-0368 (a flavour change of the dont_touch port
+buffer ``input1863``). Both stages were changed (``5468dbb``; the timing ECO
+lifts the mark for the change alone) and route repair ran again with each
+route in a session of its own: it stopped on DRT-1231 at four different
+registers of ``u_tree`` in turn (``input_path[2].fifo_in[72]`` SE,
+``input_path[1].fifo_entry1[168]`` SE, ``input_path[1].fifo_in[229]`` D,
+``level1_carry[210]`` SE), each after the previous one's nets had been
+cleared, with 10,432 markers after the first round and 607 after the second.
+A third form clears the row neighbours' nets too, up to ten times (``d540915``).
+
 What is left
 ------------
 

@@ -59,6 +59,11 @@ top-route-10    8f980a2    gve_top    hold ECO       -17.7     \-        -21.2  
 dr0-probe       4ac7096    gve_top    detail route   \-        \-        \-       \-        \-      [31]
 eco-02          b8d425e    gve_slice  revision B     +6.3      0         +5.4     0         0       100 added [32]
 signoff-14b     b8d425e    gve_slice  revision B     +6.3      0         +5.4     \-        0       [33]
+slice-route-06  d9f32f8    gve_slice  hold ECO       +21.5     0         +6.9     0         0       46,409 [34]
+signoff-15      d9f32f8    gve_slice  hold ECO       +15.4     0         +7.5     \-        0       46,409 [35]
+eco-03          d9f32f8    gve_slice  revision B     +0.9      0         +7.1     0         0       100 added [36]
+signoff-15b     7140d19    gve_slice  revision B     +0.9      0         +7.5     \-        0       [37]
+top-route-11    d540915    gve_top    route repair   \-        \-        \-       \-        \-      [38]
 ==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
 
 From ``slice-cts-01`` on, slack and hold are with the built tree and placement
@@ -147,7 +152,16 @@ left 45 markers, routed afresh as well, so the run has no final layout
 ECO database as written: it stopped with DRT-1231. [32] Revision B's ECO,
 final stage, GDS, views and ``make eco-equiv`` (passed), at 3 threads. [33]
 SIGNOFF FAIL on the design check alone (the bench's bind into the
-accumulator macros); 28 checks pass; recorded.
+accumulator macros); 28 checks pass; recorded. [34] The slice from synthesis
+on a new machine, commits ``4536d06`` to ``d9f32f8``; the hold ECO's figures
+after its route in a session of its own. [35] SIGNOFF PASS, recorded. [36]
+Revision B's ECO on ``slice-route-06``, the stage's own timing over every
+path; ``make eco-equiv`` passed. [37] The first run, at ``d9f32f8``, failed
+bench, gatesim, coverage and mutants on the masked-write expectation that
+had no monitor in sign-off's bench; see ``runs/route-10.rst`` for the run at
+``7140d19``. [38] On ``slice-route-06``'s views; route repair stopped on
+DRT-1231 at four registers in turn, and its third form was running when the
+records were written.
 
 A star marks RTL of that commit run with flow scripts from before they were
 committed.

@@ -3,35 +3,35 @@ gve_slice,bench_beats_per_cycle,7.82
 gve_slice,bench_cycles,4004
 gve_slice,bench_first_beat_ns,695
 gve_slice,bench_last_beat_ns,3657
-gve_slice,cell_area_um2,6387.32
+gve_slice,cell_area_um2,6387.19
 gve_slice,core_area_um2,17779.1
 gve_slice,die_area_um2,18362.1
 gve_slice,excepted_endpoints,0
 gve_slice,exceptions,3
-gve_slice,hold_slack_ns,0.006758
+gve_slice,hold_slack_ns,0.007519
 gve_slice,period_ns,0.943
-gve_slice,power_mw,94.5402
-gve_slice,setup_slack_ns,0.019874
+gve_slice,power_mw,94.5281
+gve_slice,setup_slack_ns,0.015428
 gve_slice,synth_cells,32925
 gve_slice,timed_endpoints,43453
-gve_slice,wire_length_um,348568
+gve_slice,wire_length_um,348656
 gve_slice_eco,bench_beats_per_cycle,7.82
 gve_slice_eco,bench_cycles,4004
 gve_slice_eco,bench_first_beat_ns,695
 gve_slice_eco,bench_last_beat_ns,3657
-gve_slice_eco,cell_area_um2,6377.1
+gve_slice_eco,cell_area_um2,6376.97
 gve_slice_eco,core_area_um2,17779.1
 gve_slice_eco,die_area_um2,18362.1
 gve_slice_eco,eco_cells_added_and_moved,100
 gve_slice_eco,excepted_endpoints,0
 gve_slice_eco,exceptions,3
-gve_slice_eco,hold_slack_ns,0.005377
+gve_slice_eco,hold_slack_ns,0.00752
 gve_slice_eco,period_ns,0.943
-gve_slice_eco,power_mw,94.552
-gve_slice_eco,setup_slack_ns,0.006333
+gve_slice_eco,power_mw,94.5408
+gve_slice_eco,setup_slack_ns,0.000855
 gve_slice_eco,synth_cells,32935
 gve_slice_eco,timed_endpoints,44364
-gve_slice_eco,wire_length_um,350212
+gve_slice_eco,wire_length_um,350302
 gve_top,bench_beats_per_cycle,7.82
 gve_top,bench_cycles,4004
 gve_top,bench_first_beat_ns,695

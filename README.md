@@ -18,22 +18,26 @@ light blue, SRAMs in orange, standard cells in dark blue (the channel ports'
 buffers in the band under the slices), the notch in dark grey and the bus
 channel in light grey.
 
-**Status: revision A, second closure pass. The slice is signed off; the top
-is not.** The slice's hold ECO stage put 69 buffers before the endpoints under
-7 ps of hold, routed them clean, and the slice passed sign-off
-(`signoff-13`, commit `c4c9f9f`, `runs/route-09.rst`): setup +19.9 ps, hold
-+6.8 ps. The top was built again on those views with the same hold ECO stage,
-a setup guard in the timing ECO's hold pass (which had slowed `vu_vec_valid`'s
-path in `signoff-12`) and long wires buffered every 100 um (`top-route-09`,
-`4ac7096`). Its timing ECO left -15.9 ps in the flow's timing, on the core
-reset into slice 3 and the channel command-ready inputs, and its hold ECO
-stopped with 74 detailed-routing markers, so it has no final layout. The top's
-last sign-off is still `signoff-12` (commit `46194e4`): it fails on slack,
-slew and levels. The RTL is frozen (section RTL freeze). Revision B's RTL and
-bench patch passes its bench (`eco/`); its ECO on the routed slice is written
-but has not yet been run through sign-off. `make views` writes the hand-off
-views of revision A (`doc/integration.rst`, section Hand-off views); the top's
-set waits for a top GDS that contains the signed-off slice.
+**Status: revision A, third closure pass. The slice is signed off; the top
+is not, and revision B's slice is not yet.** The slice was built again from
+synthesis on a new machine (`slice-route-06`, `runs/route-10.rst`); its
+layout differs from `slice-route-04`'s for a reason not yet found. Its hold
+ECO's detailed route now runs in a session of its own: a restart in the same
+session went on from the stopped run's own state and kept 18 markers (74 and
+45 on the top's `top-route-09` and `top-route-10`). It passed sign-off
+(`signoff-15`, commit `d9f32f8`): setup +15.4 ps, hold +7.5 ps. Revision B's
+ECO on it adds 100 cells and moves none, routes clean and is equivalent to
+its RTL (`eco-03`); its first sign-off failed bench, gatesim, coverage and
+mutants because sign-off's bench, which may not bind into the accumulator
+macros, still expected the masked writes (`signoff-15b`), and the corrected
+bench's run is recorded in `runs/route-10.rst`. The top has no final layout
+since `signoff-12` (commit `46194e4`, which fails on slack, slew and levels):
+`top-route-10` stopped in its hold ECO on 45 markers and `top-route-11` in
+route repair, on DRT-1231 at four different registers in turn. The RTL is
+frozen (section RTL freeze). `make views` writes the hand-off views of
+revision A (`doc/integration.rst`, section Hand-off views) and now of
+revision B too; the top's sets wait for a top GDS that contains the
+signed-off slice.
 
 ## Targets and results
 
@@ -50,13 +54,13 @@ its final layout with extracted wires (`signoff-05`).
 | throughput | at least 7.6 read beats per cycle | 7.82 | `93846a4`, signoff-03 | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels (one exclusion at the top, with its reason) | `93846a4`, signoff-03 and its top run | met, in CI |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 19; slice 27 and 19 | `93846a4`, signoff-03 and its top run | met; survivors in `runs/bench-02.rst` |
-| slice size | about 26,000 cells | 32,925 at synthesis; 46,342 placed: 22,953 logic, 7,932 scan flops, 2,205 clock tree, 2,348 taps, 512 ties, 1,545 port buffers, 5,550 hold buffers, 3,297 other repair (`make sizes`); slice-route-05 adds 69 hold ECO buffers (46,411) | `46194e4`, slice-route-04; `c4c9f9f`, slice-route-05 | over the estimate, reported |
+| slice size | about 26,000 cells | 32,925 at synthesis; 46,409 placed: 22,953 logic, 7,932 scan flops, 2,205 clock tree, 2,348 taps, 512 ties, 1,545 port buffers, 5,619 hold buffers (20 of them the hold ECO's), 3,295 other repair (`scripts/cell_kinds.tcl`) | `d9f32f8`, slice-route-06 | over the estimate, reported |
 | top size | about 14,000 cells of its own | 20,927 at synthesis; 38,612 placed: 13,562 logic, 7,343 scan flops, 998 clock tree, 4,311 taps, 2 ties, 4,855 port buffers, 2,974 hold buffers, 4,567 other repair (`make sizes`) | `46194e4`, top-route-08 | over the estimate, reported |
-| setup slack, slice | 0 at SS, both modes | +19.9 ps at SS (func) | `c4c9f9f`, signoff-13 | met |
-| hold slack, slice | 0 at SS, TT and FF | +6.8 ps, after the hold ECO stage's 69 buffers (7 ps margin, for the top's flat timing) | `c4c9f9f`, slice-route-05, signoff-13 | met |
-| setup and hold, top | 0 | sign-off: setup -33.2 ps at SS (func): 65 of 18,082 endpoints, 1.014 ns in all, worst `vu_vec_valid` into `u_vecbuf/beat_address[4]`; hold -2.5 ps at SS, -7.0 ps at FF (8 endpoints). The next build (top-route-09, `4ac7096`) read -15.9 ps in the flow after its timing ECO (core reset into slice 3, command-ready inputs), `vu_vec_valid` no longer among the misses, and stopped in its hold ECO on 74 routing markers | `46194e4`, signoff-12; `4ac7096`, top-route-09 | open |
+| setup slack, slice | 0 at SS, both modes | +15.4 ps at SS (func) | `d9f32f8`, signoff-15 | met |
+| hold slack, slice | 0 at SS, TT and FF | +7.5 ps, after the hold ECO stage's 20 buffers (7 ps margin, for the top's flat timing) | `d9f32f8`, slice-route-06, signoff-15 | met |
+| setup and hold, top | 0 | sign-off: setup -33.2 ps at SS (func): 65 of 18,082 endpoints, 1.014 ns in all, worst `vu_vec_valid` into `u_vecbuf/beat_address[4]`; hold -2.5 ps at SS, -7.0 ps at FF (8 endpoints). The next build (top-route-09, `4ac7096`) read -15.9 ps in the flow after its timing ECO (core reset into slice 3, command-ready inputs), `vu_vec_valid` no longer among the misses, and stopped in its hold ECO on 74 routing markers; top-route-10 read -17.7 ps (core reset into slice 3) and -13.2 ps (command-ready inputs) after its timing ECO, hold -21.2 ps at FF on `u_tree`'s scan inputs, and stopped in its hold ECO | `46194e4`, signoff-12; `4ac7096`, top-route-09; `8f980a2`, top-route-10 | open |
 | cross-level clock skew | within 5% of the period (47 ps) | 12.9 ps at SS (slice 3), 20.7 ps at FF (slice 0), on the final layouts with extracted wires | `46194e4`, `make clock-report` on top-route-08 | met |
-| slice routing | no violation, no overflow | 0 overflow in both global routes of the global-route stage and in route repair's; detailed route clean; no violation at a macro pin (`make route-report`) | `46194e4`, slice-route-04 | met |
+| slice routing | no violation, no overflow | 0 overflow in the global routes and route repair's; detailed route and the hold ECO's route clean; no violation at a macro pin (`make route-report` reads route repair's global route, not the hold ECO's) | `d9f32f8`, slice-route-06 | met at route repair; open: the route report does not yet read the final stage's global route |
 | top routing | no violation, no overflow | global route after repair: 10 overflowing gcells, 4 of them in a macro channel over the corner of `u_vecbuf/u_half1`; route repair's incremental route of 1,859 nets ended without overflow; detailed route and route repair clean; sign-off routing passes | `46194e4`, top-route-08, `make route-report` | open: 4 gcells in a channel |
 | slice utilization | 52% | 55.6% routed, by `make targets`: 5,550 hold buffers, 1,649 more than on signoff-11, for the channel inputs' hold margin | `46194e4`, signoff-12 | open: 0.6 points over the 3-point band |
 | top logic utilization | 54% | 52.5% routed, by `make targets` | `46194e4`, signoff-12 | met |
@@ -65,8 +69,9 @@ its final layout with extracted wires (`signoff-05`).
 | IR drop, sum of levels | at most 3% per rail | VDD 0.569% slice + 1.900% top = 2.468%; VSS 0.538% + 2.231% = 2.769%, fed from the bumps; estimates, since the SRAMs' power is only what their views state | `46194e4`, `make targets` in signoff-12 | met |
 | DRC and LVS, slice | clean | clean | `46194e4`, signoff-12 | met |
 | DRC and LVS, top | clean | lvs 7 of 7 items; drc 3 of 3 items on the deck's sample of windows | `46194e4`, signoff-12 | met, DRC on a sample |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; recorded | `c4c9f9f`, signoff-13 | met |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; recorded | `d9f32f8`, signoff-15 | met |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, clocks (16 of 16), routing, drc, lvs and ir among them; failed: slack (above), electrical (slew up to 0.464 ns against 0.32 on 8 pins at SS), levels (the slice it used was not signed off then); recorded. No top run since has reached its final stage | `46194e4`, signoff-12 | open |
+| sign-off, revision B slice | SIGNOFF PASS, at most 250 cells added and moved | first run SIGNOFF FAIL on bench, gatesim, coverage and mutants (the sign-off bench expected masked writes that only the own bench's monitor can see); 25 checks pass, slack (setup +0.9 ps, hold +7.5 ps) and frozen among them; 100 added, 0 moved; `make eco-equiv` PASS | `d9f32f8`, eco-03, signoff-15b | open |
 | flat timing across the hierarchy | 0 | every net annotated; setup -49.1 ps at SS (func; `u_slice3/seg_ready` into `u_split/spare0_data[121]`), +196.9 ps at FF; hold -2.5 ps at SS and -7.0 ps at FF (TNS -9.5 and -81.2 ps, from -134.6 and -517.1), the channel inputs' misses gone; shift setup +2,728.5 ps | `46194e4`, `make flat-sta` in signoff-12 | open |
 | scan shift through every chain | every chain shifts | every chain of both levels shifts with no mismatch on the final netlists | `46194e4`, `make scan-sim` in signoff-12 | met |
 | four-state simulation | no control output unknown after reset | no control output unknown after reset, on the RTL and on the synthesized netlists (`make xcheck`) | `46194e4`, signoff-12 | met |
