@@ -179,8 +179,8 @@ puts "route repair: incremental global route of $rerouted nets ended without ove
 # top-route-11 three restarts in one session, the last with every signal wire removed, held 6,345
 # markers from the fifth round to the last. So each route runs in a new session
 # (flow/gve_top/route_session.tcl) on the layout as written; where it stops on DRT-1231, the nets of
-# that pin's cell and its row neighbours lose their wires here and the route runs again, at most
-# ten times.
+# that pin's cell and its row neighbours lose their wires here and the route runs again; a second
+# DRT-1231 removes every signal wire for a route afresh.
 proc access_failure_pin {log} {
     if {![file exists $log]} {
         return ""
@@ -228,8 +228,8 @@ while 1 {
         error "route repair: detailed routing stopped ($log): $message"
     }
     incr restarts
-    if {$restarts > 10} {
-        error "route repair: detailed routing stopped on DRT-1231 an eleventh time ($log)"
+    if {$restarts > 2} {
+        error "route repair: detailed routing stopped on DRT-1231 after the layout was routed afresh ($log)"
     }
     set cell [join [lrange [split $pin /] 0 end-1] /]
     set inst [$design findInst $cell]
@@ -239,14 +239,21 @@ while 1 {
     if {$inst eq "NULL"} {
         error "route repair: no cell for the pin $pin of DRT-1231"
     }
-    # The nets of the cell and of the cells beside it in its row lose their wires: top-route-11 stopped on
-    # four different registers of u_tree in turn when only the failing cell's nets were cleared.
-    set cells [cells_beside $inst 1.0]
-    set nets {}
-    foreach cell $cells {
-        foreach iterm [$cell getITerms] {
-            lappend nets [$iterm getNet]
+    # The first time, the nets of the cell and of the cells beside it in its row lose their wires; after
+    # that every signal wire goes, and the layout is routed afresh on its guides, as the detailed route
+    # stage routed it clean. top-route-11 stopped on four different registers of u_tree in turn when
+    # only the failing cells' nets were cleared, and on the same four with their row neighbours'.
+    if {$restarts == 1} {
+        set cells [cells_beside $inst 1.0]
+        set nets {}
+        foreach cell $cells {
+            foreach iterm [$cell getITerms] {
+                lappend nets [$iterm getNet]
+            }
         }
+    } else {
+        set cells [$design getInsts]
+        set nets [$design getNets]
     }
     set cleared 0
     foreach net [lsort -unique $nets] {

@@ -440,7 +440,7 @@ global_route -end_incremental -congestion_report_file $congestion_report
 # from round to round, 74, 45 and 18, and a route of every net afresh in the same session came back to
 # the same 18 at the same places. So each route runs in a new session (flow/lib/hold_route.tcl) on
 # the layout as written; where it stops on DRT-1231, the nets of that pin's cell lose their wires
-# here and the route runs again, at most three times.
+# here and the route runs again, the third time with every signal wire removed.
 proc access_failure_pin {log} {
     if {![file exists $log]} {
         return ""
@@ -505,13 +505,16 @@ while 1 {
     }
     incr restarts
     if {$restarts > 3} {
-        error "hold eco: detailed routing stopped on DRT-1231 a fourth time ($log)"
+        error "hold eco: detailed routing stopped on DRT-1231 after the layout was routed afresh ($log)"
     }
     set inst [find_named Inst [join [lrange [split $pin /] 0 end-1] /]]
     if {$inst eq "NULL"} {
         error "hold eco: no cell for the pin $pin of DRT-1231"
     }
-    puts "hold eco: $pin had no access point; [clear_wires [lmap iterm [$inst getITerms] {$iterm getNet}]] nets lose their wires, restart $restarts"
+    # The third time every signal wire goes, for a route afresh on the guides (top-route-11's route repair
+    # met a new register each time only the failing cells' nets were cleared)
+    set nets [expr {$restarts < 3 ? [lmap iterm [$inst getITerms] {$iterm getNet}] : [$design getNets]}]
+    puts "hold eco: $pin had no access point; [clear_wires $nets] nets lose their wires, restart $restarts"
 }
 file delete $route_input
 set markers [count_markers]
