@@ -80,3 +80,10 @@ instead, and the data check names it:
   lane 4 204960, but the PC's sum of the group is 227696, so the mask came with another beat
 
 All eleven mutants were killed.
+
+mask_kept_stuck0: the kept-lane term stuck at 0 (sign-off's mutant 25 of revision B, which survived its
+bench: that bench may not watch the accumulator macros, and the masks show at no port)
+  make -f eco/rules.mk eco-mutant ECO_DIR=build/eco/mutants/mask_kept_stuck0 ECO_MUTANT=mask_kept_stuck0 \
+      ECO_MUTANT_FILE=rtl/slice_accum.v ECO_MUTANT_EDIT="s/(rows_low > lane)/(lane > 7)/"
+  result: killed by 6 of 12 runs (test=revb_rows, test=revb_overlap,lat=32, test=revb_reset,lat=32, test=dr6_vshape, test=limits,lat=1, test=random,seed=7,axi_parity=1)
+  first: test=revb_rows: ERROR cycle 249: accumulator/mask: slice 0 pc0 lanes 0 and 1: tile 0's last write expected at entry 1 with lanes 01 written, got entry 1 with lanes 00

@@ -186,6 +186,22 @@ own bench, not by sign-off's bench and gatesim. The other 25 checks passed,
 slack among them (setup +0.9 ps, hold +7.5 ps), and frozen with its 3
 clock-tree and 513 placement exceptions.
 
+The second run, at ``7140d19`` with the corrected bench, recorded:
+
+    SIGNOFF FAIL gve_slice_eco (not signed off): 28 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults, record
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+Bench, gatesim and coverage pass. Of the five survivors, four lie in
+revision A's logic (``slice_ctrl.v:191``, ``slice_stage.v:171``,
+``slice_sched.v:608`` and ``:237``), and one is revision B's:
+``slice_accum.v:167``, ``rows_low > lane`` stuck at 0 in the kept-lane
+mask. It changes only the accumulator macros' write masks, which show at no
+port, and sign-off's bench may not watch the macros. The own bench kills it
+in 6 of 12 runs (``eco/mutants.txt``, ``mask_kept_stuck0``). The item stays
+open in the pending list. Revision B's setup slack at SS is +0.9 ps against
+revision A's +15.4 ps on the same layout; where the ECO lost the 14.5 ps has
+not been read yet.
+
 Run ``top-route-11``
 --------------------
 

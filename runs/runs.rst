@@ -63,6 +63,7 @@ slice-route-06  d9f32f8    gve_slice  hold ECO       +21.5     0         +6.9   
 signoff-15      d9f32f8    gve_slice  hold ECO       +15.4     0         +7.5     \-        0       46,409 [35]
 eco-03          d9f32f8    gve_slice  revision B     +0.9      0         +7.1     0         0       100 added [36]
 signoff-15b     7140d19    gve_slice  revision B     +0.9      0         +7.5     \-        0       [37]
+signoff-15b     7140d19    gve_slice  revision B     +0.9      0         +7.5     \-        0       [39]
 top-route-11    d540915    gve_top    route repair   \-        \-        \-       \-        \-      [38]
 ==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
 
@@ -161,7 +162,9 @@ bench, gatesim, coverage and mutants on the masked-write expectation that
 had no monitor in sign-off's bench; see ``runs/route-10.rst`` for the run at
 ``7140d19``. [38] On ``slice-route-06``'s views; route repair stopped on
 DRT-1231 at four registers in turn, and its third form was running when the
-records were written.
+records were written. [39] SIGNOFF FAIL on mutants alone: 25 of 30 (83.3%)
+against 85%; the revision B survivor changes only the accumulator write masks;
+recorded.
 
 A star marks RTL of that commit run with flow scripts from before they were
 committed.

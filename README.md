@@ -29,8 +29,9 @@ session went on from the stopped run's own state and kept 18 markers (74 and
 ECO on it adds 100 cells and moves none, routes clean and is equivalent to
 its RTL (`eco-03`); its first sign-off failed bench, gatesim, coverage and
 mutants because sign-off's bench, which may not bind into the accumulator
-macros, still expected the masked writes (`signoff-15b`), and the corrected
-bench's run is recorded in `runs/route-10.rst`. The top has no final layout
+macros, still expected the masked writes; with that corrected it fails on
+mutants alone, 25 of 30 against 26, where the one revision B survivor
+changes only the write masks, which show at no port (`signoff-15b`). The top has no final layout
 since `signoff-12` (commit `46194e4`, which fails on slack, slew and levels):
 `top-route-10` stopped in its hold ECO on 45 markers and `top-route-11` in
 route repair, on DRT-1231 at four different registers in turn. The RTL is
@@ -71,7 +72,7 @@ its final layout with extracted wires (`signoff-05`).
 | DRC and LVS, top | clean | lvs 7 of 7 items; drc 3 of 3 items on the deck's sample of windows | `46194e4`, signoff-12 | met, DRC on a sample |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; recorded | `d9f32f8`, signoff-15 | met |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, clocks (16 of 16), routing, drc, lvs and ir among them; failed: slack (above), electrical (slew up to 0.464 ns against 0.32 on 8 pins at SS), levels (the slice it used was not signed off then); recorded. No top run since has reached its final stage | `46194e4`, signoff-12 | open |
-| sign-off, revision B slice | SIGNOFF PASS, at most 250 cells added and moved | first run SIGNOFF FAIL on bench, gatesim, coverage and mutants (the sign-off bench expected masked writes that only the own bench's monitor can see); 25 checks pass, slack (setup +0.9 ps, hold +7.5 ps) and frozen among them; 100 added, 0 moved; `make eco-equiv` PASS | `d9f32f8`, eco-03, signoff-15b | open |
+| sign-off, revision B slice | SIGNOFF PASS, at most 250 cells added and moved | SIGNOFF FAIL on mutants alone: 25 of 30 caught (83.3%, at least 85%); the one revision B survivor changes only the accumulator write masks, which show at no port and which sign-off's bench may not watch (the own bench kills it); 28 checks pass, slack (setup +0.9 ps, hold +7.5 ps), frozen and equivalence among them; 100 added, 0 moved; recorded | `7140d19`, eco-03, signoff-15b | open |
 | flat timing across the hierarchy | 0 | every net annotated; setup -49.1 ps at SS (func; `u_slice3/seg_ready` into `u_split/spare0_data[121]`), +196.9 ps at FF; hold -2.5 ps at SS and -7.0 ps at FF (TNS -9.5 and -81.2 ps, from -134.6 and -517.1), the channel inputs' misses gone; shift setup +2,728.5 ps | `46194e4`, `make flat-sta` in signoff-12 | open |
 | scan shift through every chain | every chain shifts | every chain of both levels shifts with no mismatch on the final netlists | `46194e4`, `make scan-sim` in signoff-12 | met |
 | four-state simulation | no control output unknown after reset | no control output unknown after reset, on the RTL and on the synthesized netlists (`make xcheck`) | `46194e4`, signoff-12 | met |
