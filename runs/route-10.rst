@@ -219,15 +219,38 @@ registers of ``u_tree`` in turn (``input_path[2].fifo_in[72]`` SE,
 ``input_path[1].fifo_entry1[168]`` SE, ``input_path[1].fifo_in[229]`` D,
 ``level1_carry[210]`` SE), each after the previous one's nets had been
 cleared, with 10,432 markers after the first round and 607 after the second.
-A third form clears the row neighbours' nets too, up to ten times (``d540915``).
+A third form cleared the row neighbours' nets too (``d540915``) and met
+the same registers in the same order. The fourth (``40a41c0``) removes
+every signal wire after the second DRT-1231 and routes afresh on the guides
+in a new session: 38,668 nets, clean after the last round (3,138, 2,561,
+106, 4 and 0 markers), so route repair ended with no marker and two
+restarts.
+
+    route repair: routed in a session of its own, 0 markers, 2 restarts
+
+The timing ECO then made 1,400 flavour changes (the port buffers among the
+cells it may change) and left, in the flow SDC's functional mode, setup
+-10.5 ps at SS on one path, the core reset ``u_clkrst/u_core_reset.stage2_n``
+into ``u_slice3``, with no command-ready input among the paths it reports,
+and hold -0.1 ps at FF with ``scan_en`` free; the scan inputs of
+``input_path[3]`` (-21.2 ps on ``top-route-10``) no longer miss. The hold
+ECO put 2 buffers in, and its route in a new session stopped on DRT-1231 at
+``u_tree/input_path[3].fifo_entry0[195]``'s SE pin and restarted; it was
+still running when these records were written.
 
 What is left
 ------------
 
-- The top's hold ECO route: DRT-1231 in the timing ECO's database and the
-  markers that stay when it is routed again.
+- The top's route repair and hold ECO with the route afresh in a new
+  session after repeated DRT-1231 (``40a41c0``), then the top's final stage,
+  its sign-off without drc, flat timing and the route report.
 - The top's functional setup misses on the core reset into ``u_slice3`` and
   the command-ready inputs, and the 80 ps between the slice's registers and
-  the top's reference register in the probe.
-- Revision B's slice sign-off without the bench bind; the top on revision
-  B's views.
+  the top's reference register in ``top-route-10``'s probe.
+- Revision B: the mutant survivor that shows at no port, setup +0.9 ps
+  against revision A's +15.4 ps, and the top on revision B's views.
+- The slice's layout from synthesis differs from ``slice-route-04``'s on
+  the same scripts; the cause is not known.
+- The two route sessions (``flow/lib/hold_route.tcl`` and
+  ``flow/gve_top/route_session.tcl``) and their restart loops repeat each
+  other; they are to become one once both have run on the top.
