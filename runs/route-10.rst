@@ -234,9 +234,28 @@ cells it may change) and left, in the flow SDC's functional mode, setup
 into ``u_slice3``, with no command-ready input among the paths it reports,
 and hold -0.1 ps at FF with ``scan_en`` free; the scan inputs of
 ``input_path[3]`` (-21.2 ps on ``top-route-10``) no longer miss. The hold
-ECO put 2 buffers in, and its route in a new session stopped on DRT-1231 at
-``u_tree/input_path[3].fifo_entry0[195]``'s SE pin and restarted; it was
-still running when these records were written.
+ECO put 2 buffers in; its route in a new session stopped on DRT-1231 at
+``u_tree/input_path[3].fifo_entry0[195]``'s SE pin, and the second session
+routed clean:
+
+    hold eco: 4 nets routed in a session of their own, no markers, 1 restarts
+    hold eco: 2 buffers; after, functional: hold SS 7.0 hold FF 2.5 setup SS -10.5 setup FF 189.5 free: hold SS 7.0 hold FF 2.5 ps
+
+The final stage and the GDS followed: the first top layout to reach its
+final stage since ``top-route-08``. From the floorplan to the GDS the run
+took about 2 h 45 min of flow with the three route repair attempts.
+``make sizes`` counts 38,784 placed cells: 13,555 logic, 7,343 scan flops,
+1,010 clock tree, 4,311 taps, 2 ties, 4,855 port buffers, 2,715 hold
+buffers and 4,993 other repair. ``make route-report``:
+
+    route_report: FAIL gve_top overflow in macro channels: 4 of 4 overflowing gcells; incremental route of 1370 nets: no overflow (the router stops on any)
+    route_report: PASS gve_top DRC violations at macro pins: 0 of 0 violations within 1.0 um of a macro pin
+
+The four gcells lie in the strip between ``u_slice0`` and
+``u_vecbuf/u_half1`` (x 41.0 to 47.3 um, y 156.8 to 172.1 um), each over by
+one horizontal track, in the global route stage's route; route repair's
+route afresh followed the same guides. The report reads route repair's
+global route, not the hold ECO's.
 
 What is left
 ------------

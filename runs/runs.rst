@@ -64,7 +64,7 @@ signoff-15      d9f32f8    gve_slice  hold ECO       +15.4     0         +7.5   
 eco-03          d9f32f8    gve_slice  revision B     +0.9      0         +7.1     0         0       100 added [36]
 signoff-15b     7140d19    gve_slice  revision B     +0.9      0         +7.5     \-        0       [37]
 signoff-15b     7140d19    gve_slice  revision B     +0.9      0         +7.5     \-        0       [39]
-top-route-11    40a41c0    gve_top    timing ECO     -10.5     \-        -0.1     0         0       [38]
+top-route-11    40a41c0    gve_top    final          -10.5     \-        +2.5     4         0       38,784 [38]
 ==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
 
 From ``slice-cts-01`` on, slack and hold are with the built tree and placement
@@ -163,8 +163,9 @@ had no monitor in sign-off's bench; see ``runs/route-10.rst`` for the run at
 ``7140d19``. [38] On ``slice-route-06``'s views, commits ``d9f32f8`` to
 ``40a41c0``; route repair stopped on DRT-1231 at four registers in turn
 until its fourth form routed every net afresh in a new session, clean; the
-flow's functional figures after the timing ECO; the hold ECO was running
-when the records were written. [39] SIGNOFF FAIL on mutants alone: 25 of 30 (83.3%)
+flow's functional figures after the hold ECO (2 buffers, routed clean
+after one restart); overflow of the global route stage in the channel strip
+between ``u_slice0`` and ``u_vecbuf/u_half1`` (``make route-report``). [39] SIGNOFF FAIL on mutants alone: 25 of 30 (83.3%)
 against 85%; the revision B survivor changes only the accumulator write masks;
 recorded.
 

@@ -37,7 +37,8 @@ since `signoff-12` (commit `46194e4`, which fails on slack, slew and levels):
 route repair stopped on DRT-1231 at four different registers in turn until
 it routed every net afresh in a new session, clean; after its timing ECO
 the flow reads -10.5 ps of setup on the core reset into slice 3 alone, and
-its hold ECO was still running when this was written. The RTL is
+its hold ECO routed clean, so the top has a final layout again; its trial
+sign-off is in `runs/route-10.rst`. The RTL is
 frozen (section RTL freeze). `make views` writes the hand-off views of
 revision A (`doc/integration.rst`, section Hand-off views) and now of
 revision B too; the top's sets wait for a top GDS that contains the
@@ -59,13 +60,13 @@ its final layout with extracted wires (`signoff-05`).
 | coverage | 90% of lines and branches | 100% and 100% at both levels (one exclusion at the top, with its reason) | `93846a4`, signoff-03 and its top run | met, in CI |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 19; slice 27 and 19 | `93846a4`, signoff-03 and its top run | met; survivors in `runs/bench-02.rst` |
 | slice size | about 26,000 cells | 32,925 at synthesis; 46,409 placed: 22,953 logic, 7,932 scan flops, 2,205 clock tree, 2,348 taps, 512 ties, 1,545 port buffers, 5,619 hold buffers (20 of them the hold ECO's), 3,295 other repair (`scripts/cell_kinds.tcl`) | `d9f32f8`, slice-route-06 | over the estimate, reported |
-| top size | about 14,000 cells of its own | 20,927 at synthesis; 38,612 placed: 13,562 logic, 7,343 scan flops, 998 clock tree, 4,311 taps, 2 ties, 4,855 port buffers, 2,974 hold buffers, 4,567 other repair (`make sizes`) | `46194e4`, top-route-08 | over the estimate, reported |
+| top size | about 14,000 cells of its own | 20,927 at synthesis; 38,784 placed: 13,555 logic, 7,343 scan flops, 1,010 clock tree, 4,311 taps, 2 ties, 4,855 port buffers, 2,715 hold buffers, 4,993 other repair (`make sizes`) | `40a41c0`, top-route-11 | over the estimate, reported |
 | setup slack, slice | 0 at SS, both modes | +15.4 ps at SS (func) | `d9f32f8`, signoff-15 | met |
 | hold slack, slice | 0 at SS, TT and FF | +7.5 ps, after the hold ECO stage's 20 buffers (7 ps margin, for the top's flat timing) | `d9f32f8`, slice-route-06, signoff-15 | met |
 | setup and hold, top | 0 | sign-off: setup -33.2 ps at SS (func): 65 of 18,082 endpoints, 1.014 ns in all, worst `vu_vec_valid` into `u_vecbuf/beat_address[4]`; hold -2.5 ps at SS, -7.0 ps at FF (8 endpoints). The next build (top-route-09, `4ac7096`) read -15.9 ps in the flow after its timing ECO (core reset into slice 3, command-ready inputs), `vu_vec_valid` no longer among the misses, and stopped in its hold ECO on 74 routing markers; top-route-10 read -17.7 ps (core reset into slice 3) and -13.2 ps (command-ready inputs) after its timing ECO, hold -21.2 ps at FF on `u_tree`'s scan inputs, and stopped in its hold ECO; top-route-11 read -10.5 ps on the core reset into slice 3 alone and hold -0.1 ps at FF after its timing ECO (the command-ready inputs no longer among the misses, their port buffers now changing flavour) | `46194e4`, signoff-12; `4ac7096`, top-route-09; `8f980a2`, top-route-10; `40a41c0`, top-route-11 | open |
 | cross-level clock skew | within 5% of the period (47 ps) | 12.9 ps at SS (slice 3), 20.7 ps at FF (slice 0), on the final layouts with extracted wires | `46194e4`, `make clock-report` on top-route-08 | met |
 | slice routing | no violation, no overflow | 0 overflow in the global routes and route repair's; detailed route and the hold ECO's route clean; no violation at a macro pin (`make route-report` reads route repair's global route, not the hold ECO's) | `d9f32f8`, slice-route-06 | met at route repair; open: the route report does not yet read the final stage's global route |
-| top routing | no violation, no overflow | global route after repair: 10 overflowing gcells, 4 of them in a macro channel over the corner of `u_vecbuf/u_half1`; route repair's incremental route of 1,859 nets ended without overflow; detailed route and route repair clean; sign-off routing passes | `46194e4`, top-route-08, `make route-report` | open: 4 gcells in a channel |
+| top routing | no violation, no overflow | global route: 4 overflowing gcells, all in the strip between `u_slice0` and `u_vecbuf/u_half1`, one track each; route repair's route afresh and the hold ECO's route clean; no violation at a macro pin (`make route-report`) | `40a41c0`, top-route-11 | open: 4 gcells in a channel |
 | slice utilization | 52% | 55.6% routed, by `make targets`: 5,550 hold buffers, 1,649 more than on signoff-11, for the channel inputs' hold margin | `46194e4`, signoff-12 | open: 0.6 points over the 3-point band |
 | top logic utilization | 54% | 52.5% routed, by `make targets` | `46194e4`, signoff-12 | met |
 | channels between slices | at most 12 um | 10.044 um | top-place-01 | met |
