@@ -13,7 +13,7 @@ macros.
 ![Placed top level: the four slices along the south edge, the west leg with
 its four SRAMs, the bus channel and the notch](runs/pictures/gve_top_placed.png)
 
-The picture is the top after detailed placement (run `top-route-07`): slices in
+The picture is the top after detailed placement (run `top-route-11`, commit `40a41c0`): slices in
 light blue, SRAMs in orange, standard cells in dark blue (the channel ports'
 buffers in the band under the slices), the notch in dark grey and the bus
 channel in light grey.
