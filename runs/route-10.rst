@@ -257,15 +257,49 @@ one horizontal track, in the global route stage's route; route repair's
 route afresh followed the same guides. The report reads route repair's
 global route, not the hold ECO's.
 
+Trial sign-off of ``top-route-11``: ``top-trial-16``
+----------------------------------------------------
+
+``signoff run signoff/gve_top.toml --only`` every check but drc (``--out
+build/signoff/top-trial-16``, 12 threads, not recorded), on the final top
+and ``signoff-15``'s slice. The constraint audit (sdc, constrained,
+exceptions, clocks) had not ended when the machine's time ran out, nor had
+levels and goals. Of the 22 checks that ended, 20 pass, among them lvs,
+routing, ir, equiv, gatesim, bench, coverage and mutants::
+
+    OPEN  slack        35 of 36 items passed
+          fail setup/func/SS: -0.018527 ns (at least 0), pc7_cmd_ready to u_slice3/pc1_cmd_ready; 7 of 18082 endpoints miss, by 0.07594 ns in all
+    FAIL  electrical   13 of 14 items passed
+          fail pending/*: nothing fails under the pending row gve_top:electrical: remove the row
+
+Hold meets at every corner and mode: +42.4 ps at SS, +25.1 ps at TT,
++6.7 ps at FF (func) and +12.7 ps at FF (shift). No slew, capacitance or
+port-buffer item fails any more, so the electrical row leaves the pending
+list.
+
+The seven setup misses are the channel command-ready inputs into the
+slices. On the worst, the budget's 377 ps counts from the reference
+register ``u_tree/input_path[1].fifo_entry0[7]``, whose clock arrives at
+828.5 ps at SS, while ``u_slice3/clk`` arrives at 363.8 ps and the slice's
+own registers 364.6 ps after it (its view's latency), at 728 ps: the slice
+captures 100 ps before the top's reference. The flow balanced the slices'
+trunks against its own figure of the top's registers, 739.9 ps after the
+tree and 763.8 ps for the port registers after route repair, where
+sign-off's budgets count from the mean arrival of every register of the
+clock on the routed layout, gated branches included. The port buffer, now
+SLVT, takes 23.0 ps. The trunk balance has to aim at sign-off's mean
+arrival; that is the next change.
+
 What is left
 ------------
 
-- The top's route repair and hold ECO with the route afresh in a new
-  session after repeated DRT-1231 (``40a41c0``), then the top's final stage,
-  its sign-off without drc, flat timing and the route report.
-- The top's functional setup misses on the core reset into ``u_slice3`` and
-  the command-ready inputs, and the 80 ps between the slice's registers and
-  the top's reference register in ``top-route-10``'s probe.
+- Flat timing on ``top-route-11`` and the route report's 4 gcells in the
+  strip over ``u_slice0``.
+- The top's setup misses on the command-ready inputs (-18.5 ps in
+  ``top-trial-16``): the slices' trunks are to be balanced against
+  sign-off's mean register arrival (828.5 ps against the flow's 739.9 ps);
+  the flow's -10.5 ps on the core reset into ``u_slice3``.
+- The top's recorded sign-off with drc, and the constraint audit's checks.
 - Revision B: the mutant survivor that shows at no port, setup +0.9 ps
   against revision A's +15.4 ps, and the top on revision B's views.
 - The slice's layout from synthesis differs from ``slice-route-04``'s on

@@ -65,6 +65,7 @@ eco-03          d9f32f8    gve_slice  revision B     +0.9      0         +7.1   
 signoff-15b     7140d19    gve_slice  revision B     +0.9      0         +7.5     \-        0       [37]
 signoff-15b     7140d19    gve_slice  revision B     +0.9      0         +7.5     \-        0       [39]
 top-route-11    40a41c0    gve_top    final          -10.5     \-        +2.5     4         0       38,784 [38]
+top-trial-16    40a41c0    gve_top    final          -18.5     -75.9     +6.7     \-        \-      [40]
 ==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
 
 From ``slice-cts-01`` on, slack and hold are with the built tree and placement
@@ -167,7 +168,9 @@ flow's functional figures after the hold ECO (2 buffers, routed clean
 after one restart); overflow of the global route stage in the channel strip
 between ``u_slice0`` and ``u_vecbuf/u_half1`` (``make route-report``). [39] SIGNOFF FAIL on mutants alone: 25 of 30 (83.3%)
 against 85%; the revision B survivor changes only the accumulator write masks;
-recorded.
+recorded. [40] Trial sign-off without drc, not recorded: slack (the
+command-ready inputs) and the pending electrical row fail, 20 checks pass,
+the constraint audit did not end in the session.
 
 A star marks RTL of that commit run with flow scripts from before they were
 committed.

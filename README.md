@@ -37,8 +37,12 @@ since `signoff-12` (commit `46194e4`, which fails on slack, slew and levels):
 route repair stopped on DRT-1231 at four different registers in turn until
 it routed every net afresh in a new session, clean; after its timing ECO
 the flow reads -10.5 ps of setup on the core reset into slice 3 alone, and
-its hold ECO routed clean, so the top has a final layout again; its trial
-sign-off is in `runs/route-10.rst`. The RTL is
+its hold ECO routed clean, so the top has a final layout again. A trial
+sign-off without drc (`top-trial-16`, not recorded) read hold met at every
+corner, no electrical miss, and setup -18.5 ps on the command-ready inputs
+into the slices, whose registers capture 100 ps before the top's reference
+register: the flow balanced the slices' trunks against its own figure of the
+top's registers, not sign-off's mean arrival. The RTL is
 frozen (section RTL freeze). `make views` writes the hand-off views of
 revision A (`doc/integration.rst`, section Hand-off views) and now of
 revision B too; the top's sets wait for a top GDS that contains the
@@ -63,7 +67,7 @@ its final layout with extracted wires (`signoff-05`).
 | top size | about 14,000 cells of its own | 20,927 at synthesis; 38,784 placed: 13,555 logic, 7,343 scan flops, 1,010 clock tree, 4,311 taps, 2 ties, 4,855 port buffers, 2,715 hold buffers, 4,993 other repair (`make sizes`) | `40a41c0`, top-route-11 | over the estimate, reported |
 | setup slack, slice | 0 at SS, both modes | +15.4 ps at SS (func) | `d9f32f8`, signoff-15 | met |
 | hold slack, slice | 0 at SS, TT and FF | +7.5 ps, after the hold ECO stage's 20 buffers (7 ps margin, for the top's flat timing) | `d9f32f8`, slice-route-06, signoff-15 | met |
-| setup and hold, top | 0 | sign-off: setup -33.2 ps at SS (func): 65 of 18,082 endpoints, 1.014 ns in all, worst `vu_vec_valid` into `u_vecbuf/beat_address[4]`; hold -2.5 ps at SS, -7.0 ps at FF (8 endpoints). The next build (top-route-09, `4ac7096`) read -15.9 ps in the flow after its timing ECO (core reset into slice 3, command-ready inputs), `vu_vec_valid` no longer among the misses, and stopped in its hold ECO on 74 routing markers; top-route-10 read -17.7 ps (core reset into slice 3) and -13.2 ps (command-ready inputs) after its timing ECO, hold -21.2 ps at FF on `u_tree`'s scan inputs, and stopped in its hold ECO; top-route-11 read -10.5 ps on the core reset into slice 3 alone and hold -0.1 ps at FF after its timing ECO (the command-ready inputs no longer among the misses, their port buffers now changing flavour) | `46194e4`, signoff-12; `4ac7096`, top-route-09; `8f980a2`, top-route-10; `40a41c0`, top-route-11 | open |
+| setup and hold, top | 0 | trial sign-off of top-route-11 (not recorded, drc and the constraint audit left out): setup -18.5 ps at SS (func), 7 of 18,082 endpoints, 75.9 ps in all, the command-ready inputs into the slices; hold +42.4 ps at SS, +25.1 ps at TT, +6.7 ps at FF. Last recorded: signoff-12, setup -33.2 ps, hold -7.0 ps at FF | `40a41c0`, top-trial-16; `46194e4`, signoff-12 | open |
 | cross-level clock skew | within 5% of the period (47 ps) | 12.9 ps at SS (slice 3), 20.7 ps at FF (slice 0), on the final layouts with extracted wires | `46194e4`, `make clock-report` on top-route-08 | met |
 | slice routing | no violation, no overflow | 0 overflow in the global routes and route repair's; detailed route and the hold ECO's route clean; no violation at a macro pin (`make route-report` reads route repair's global route, not the hold ECO's) | `d9f32f8`, slice-route-06 | met at route repair; open: the route report does not yet read the final stage's global route |
 | top routing | no violation, no overflow | global route: 4 overflowing gcells, all in the strip between `u_slice0` and `u_vecbuf/u_half1`, one track each; route repair's route afresh and the hold ECO's route clean; no violation at a macro pin (`make route-report`) | `40a41c0`, top-route-11 | open: 4 gcells in a channel |
