@@ -86,7 +86,13 @@ set slice_pins [lmap inst [insts_of gve_slice u_slice*] {$inst findITerm clk}]
 set slice_latency [dict create \
     SS [view_clock_latency $slice_views/gve_slice_SS.latency] \
     FF [view_clock_latency $slice_views/gve_slice_FF.latency]]
-rebalance_block_trunks $slice_pins $slice_latency eco
+# Each slice whose channel inputs lack 15 ps of setup at SS aims its registers that much later, by
+# the extracted wires and sign-off's choice of reference register; the repair below then takes the
+# slice's outputs into the top, which lose as much. On top-route-11 this stage's measure, before its
+# repair, read the command-ready inputs 1 to 11 ps better than sign-off read the final layout, hence
+# 15 ps and not sign-off's zero.
+set input_needs [channel_input_needs $slice_pins 15.0 [reference_shift]]
+rebalance_block_trunks $slice_pins $slice_latency eco $input_needs
 
 set design [ord::get_db_block]
 

@@ -49,18 +49,79 @@ proc slice_clock_offsets {pins latencies} {
     return $offsets
 }
 
+# The port budgets' reference register against sign-off's, in ps at SS
+# The SDC refers the port delays to the register nearest the mean clock arrival, chosen when the stage
+# read it, before any extracted wires; sign-off chooses on its own extraction. Called once the SPEF is
+# read, this gives how much later sign-off's choice is clocked than the flow's.
+proc reference_shift {} {
+    set flow_reference [lindex [array get ::clock_arrival::chosen clk,*] 1]
+    set extracted_reference [lindex [at_mean_arrival clk] 3]
+    set arrivals {}
+    foreach pin [list $flow_reference $extracted_reference] {
+        set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        lappend arrivals [sta::time_sta_ui [dict get $found clk SS]]
+    }
+    set shift [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]
+    puts [format "clock: port reference %s, on extracted wires %s, %+.1f ps apart at SS" \
+        [get_full_name $flow_reference] [get_full_name $extracted_reference] $shift]
+    return $shift
+}
+
+# What each slice's channel inputs lack of MARGIN ps of setup slack at SS, in ps
+# A channel input runs from its die pin through one port buffer in the band, which no later stage
+# removes or moves, to the slice's pin, so no repair changes its delay: only the slice's clock can
+# give it slack. Launched from the reference register's late clock and captured on the slice's early
+# one, these paths carry the derate over both the top's trees and the slice's trunk, which the slice's
+# own budget does not see: on top-trial-16 (top-route-11) the command-ready inputs missed by up to
+# 18.5 ps at SS with the slices' registers 2.5 ps from the top's mean, while the slices' outputs into
+# the top had 21.6 ps and more to spare. SHIFT is the reference's correction (reference_shift).
+proc channel_input_needs {pins margin shift} {
+    set needs {}
+    foreach pin $pins {
+        set name [[$pin getInst] getName]
+        set inputs [get_pins -quiet -filter "direction == input" $name/pc*]
+        if {![llength $inputs]} {
+            error "clock: $name has no channel input pins"
+        }
+        set ends [find_timing_paths -path_delay max -to $inputs -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $ends]} {
+            error "clock: no timed path into the channel inputs of $name"
+        }
+        set end [lindex $ends 0]
+        set slack [expr {[sta::time_sta_ui [$end slack]] - $shift}]
+        dict set needs $name [expr {$margin - $slack}]
+        puts [format "clock: %s channel inputs %+.1f ps of setup slack at SS against sign-off's reference (%s), %+.1f ps short of %.1f" \
+            $name $slack [get_full_name [$end pin]] [expr {$margin - $slack}] $margin]
+    }
+    return $needs
+}
+
 # Rebalance the slices on routed wires
 # The trunks are balanced on placement estimates at the tree stage, and their long routed wires
 # came out up to 57 ps apart at FF. On the global route's estimate, each slice gets pad buffers at
 # its trunk's start, and the top's clk and axi_clk trees a common delay, in the counts that bring
 # every slice nearest the top's registers at both corners. TAG names the inserted chains, so that a
 # later round on the routed layout adds chains of its own.
-proc rebalance_block_trunks {pins latencies {tag route}} {
+# NEEDS, when given, holds for a slice the setup slack in ps that its unrepairable inputs lack (see
+# channel_input_needs): its registers then aim that much later than they stand at SS, and the pad
+# buffers' share of it later at FF, or at the top's registers if that is later still.
+proc rebalance_block_trunks {pins latencies {tag route} {needs {}}} {
     set block [ord::get_db_block]
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set step [dict create SS [pad_delay SS] FF [pad_delay FF]]
     puts [format "clock: a pad buffer takes %.1f ps at SS and %.1f ps at FF" [dict get $step SS] [dict get $step FF]]
     set offsets [slice_clock_offsets $pins $latencies]
+    set goals {}
+    dict for {name corners} $offsets {
+        foreach corner {SS FF} {
+            set goal 0.0
+            if {[dict exists $needs $name]} {
+                set scaled [expr {[dict get $needs $name] * [dict get $step $corner] / [dict get $step SS]}]
+                set goal [expr {max(0.0, [dict get $corners $corner] + $scaled)}]
+            }
+            dict set goals $name $corner $goal
+        }
+    }
 
     # Choose the counts
     set best ""
@@ -75,7 +136,7 @@ proc rebalance_block_trunks {pins latencies {tag route}} {
                 set error 0.0
                 foreach corner {SS FF} {
                     set shift [expr {($pad - $top) * [dict get $step $corner]}]
-                    set error [expr {max($error, abs([dict get $offsets $name $corner] + $shift))}]
+                    set error [expr {max($error, abs([dict get $offsets $name $corner] + $shift - [dict get $goals $name $corner]))}]
                 }
                 if {$error < $chosen_worst} {
                     set chosen $pad
@@ -91,8 +152,8 @@ proc rebalance_block_trunks {pins latencies {tag route}} {
     }
     lassign $best worst top pads
     dict for {name corners} $offsets {
-        puts [format "clock: %s registers %+.1f ps at SS and %+.1f ps at FF off the top's" $name \
-            [dict get $corners SS] [dict get $corners FF]]
+        puts [format "clock: %s registers %+.1f ps at SS and %+.1f ps at FF off the top's, aimed at %+.1f and %+.1f" $name \
+            [dict get $corners SS] [dict get $corners FF] [dict get $goals $name SS] [dict get $goals $name FF]]
     }
     puts [format "clock: %d delay buffers ahead of the top's trees, worst slice offset then %.1f ps" $top $worst]
 
