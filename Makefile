@@ -298,8 +298,9 @@ targets-bad:
 flat-sta:
 	STA=$(STA) $(STA) -no_init -no_splash -exit scripts/flat_sta.tcl
 
-# A missing SPEF must stop the run before the first session, and a slice SPEF that holds only the
-# clock net must fail on unannotated nets (this case needs the final netlists and the top's SPEF)
+# A missing SPEF or sign-off SDC must stop the run before the first session, and a slice SPEF that
+# holds only the clock net must fail on unannotated nets (this case needs the final netlists, the
+# top's SPEF and its sign-off SDC)
 flat-sta-bad:
 	@mkdir -p $(FLAT_BAD)
 	@echo "flat-sta-bad: missing slice SPEF"
@@ -307,13 +308,18 @@ flat-sta-bad:
 	    > $(FLAT_BAD)/missing_spef.log 2>&1; then cat $(FLAT_BAD)/missing_spef.log; echo "flat-sta-bad: ran without the slice's SPEF"; exit 1; fi
 	@grep '^flat_sta: FAIL $(FLAT_BAD)/absent/SS.spef is missing' $(FLAT_BAD)/missing_spef.log || \
 	    { cat $(FLAT_BAD)/missing_spef.log; echo "flat-sta-bad: no missing-file message"; exit 1; }
+	@echo "flat-sta-bad: missing sign-off SDC of the top"
+	@if FLAT_OUT=$(FLAT_BAD) FLAT_SESSIONS='{func SS}' FLAT_SDC_DIR=$(FLAT_BAD)/absent STA=$(STA) $(STA) -no_init -no_splash -exit \
+	    scripts/flat_sta.tcl > $(FLAT_BAD)/missing_sdc.log 2>&1; then cat $(FLAT_BAD)/missing_sdc.log; echo "flat-sta-bad: ran without the top's SDC"; exit 1; fi
+	@grep '^flat_sta: FAIL $(FLAT_BAD)/absent/func/SS/effective.sdc is missing' $(FLAT_BAD)/missing_sdc.log || \
+	    { cat $(FLAT_BAD)/missing_sdc.log; echo "flat-sta-bad: no missing-file message"; exit 1; }
 	@echo "flat-sta-bad: slice SPEF with the clock net alone"
 	@if FLAT_OUT=$(FLAT_BAD) FLAT_SESSIONS='{func SS}' FLAT_GVE_SLICE_SPEF_DIR=tests/cases/flat_sta STA=$(STA) \
 	    $(STA) -no_init -no_splash -exit scripts/flat_sta.tcl > $(FLAT_BAD)/unannotated.log 2>&1; then \
 	    cat $(FLAT_BAD)/unannotated.log; echo "flat-sta-bad: passed with the slice's nets unannotated"; exit 1; fi
 	@grep -E '^flat_sta: FAIL func SS: [0-9]+ loaded nets have no parasitics' $(FLAT_BAD)/unannotated.log || \
 	    { cat $(FLAT_BAD)/unannotated.log; echo "flat-sta-bad: no unannotated-net message"; exit 1; }
-	@echo "flat-sta-bad: both spoiled inputs failed with their message"
+	@echo "flat-sta-bad: every spoiled input failed with its message"
 
 # Four-state check of the top after reset, on the RTL and on a netlist pair
 # xcheck-bad runs the RTL with one control flop left without reset and must fail on that port.

@@ -28,8 +28,18 @@ proc level_spef {level corner} {
     return $folder/$corner.spef
 }
 
+# The top's constraints of a mode and corner, as sign-off wrote them for its own run
+# The port budgets count from the mean clock arrival at the level's own registers (the specification's
+# section Port budgets). Read flat, the mode's SDC would choose its reference register among the
+# slices' registers too: on signoff-16's layout that register stood 31.3 ps later at SS than the top's
+# own, which sign-off chose. Sign-off's effective SDC names the top's choice, so the flat sessions
+# read it.
+proc level_sdc {mode corner} {
+    set folder [expr {[info exists ::env(FLAT_SDC_DIR)] ? $::env(FLAT_SDC_DIR) : "build/signoff/gve_top/timing"}]
+    return $folder/$mode/$corner/effective.sdc
+}
 proc session_inputs {mode corner} {
-    set inputs [list [level_netlist gve_slice] [level_netlist gve_top] constraints/gve_top_$mode.sdc]
+    set inputs [list [level_netlist gve_slice] [level_netlist gve_top] [level_sdc $mode $corner]]
     if {!$::estimate} {
         lappend inputs [level_spef gve_top $corner] [level_spef gve_slice $corner]
     }
@@ -128,10 +138,13 @@ if {[info exists ::env(FLAT_SESSION)]} {
     if {!$ideal} {
         set ::clock_tree_built 1
     }
-    set sdc constraints/gve_top_$mode.sdc
+    # Sign-off's session wrote it in ns and fF; this session reports in the kit's ps.
+    set sdc [level_sdc $mode $corner]
+    set_cmd_units -time ns -capacitance fF
     if {[catch {read_sdc $sdc} message]} {
         stop "$sdc: $message"
     }
+    set_cmd_units -time ps -capacitance fF
     if {!$ideal} {
         set_propagated_clock [all_clocks]
     }
