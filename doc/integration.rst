@@ -266,8 +266,19 @@ never builds a layout. You build it first with ``make slice-final`` and
 layout, scripts or constraints changes. The GDS is copied only if it places
 exactly the database's cells, master by master, and a top's GDS must hold the
 slice that the slice's views come from. A GDS streamed from an earlier layout
-therefore stops ``make views``. Revision B's views will follow the same layout
-in folders of their own.
+therefore stops ``make views``. Revision B's views are written the same way
+from its own final layouts, into ``build/views/gve_slice_revb/`` and
+``build/views/gve_top_revb/``; revision B's top is revision A's layout with
+revision B's slices in its GDS, so its timing views equal revision A's.
+
+The slice's Liberty views leave out the on-chip variation derate over the
+slice's own paths: ``write_timing_model`` ignores ``set_timing_derate``. A
+setup arc therefore holds the slice's internal data and clock delays without
+their 5%, and reads optimistic by about a tenth of the internal path plus the
+internal clock latency (18.6 ps on ``pc1_cmd_ready`` into a scheduler clock
+gate, against flat timing of the same layouts). Hold arcs err the same way.
+Time the interface between the levels flat (``make flat-sta``) as well as on
+the views.
 
 Pin order
 ---------
@@ -302,13 +313,19 @@ registers meet the slices' registers, and it reads the slice's figure from
 ===========  ==========  ==========  ==========  ===============================================
 clock pin    SS (ps)     TT (ps)     FF (ps)     source
 ===========  ==========  ==========  ==========  ===============================================
-slice        358.1       260.7       204.6       ``build/gve_slice/abstract/``, layout of
-``clk``                                          commit ``4ac7096``
-top ``clk``  717.9       537.7       440.4       ``build/views/gve_top/``, top-route-08
-                                                 (``46194e4``)
-top          730.7       559.5       470.5       ``build/views/gve_top/``, top-route-08
-``axi_clk``                                      (``46194e4``)
+slice        364.6       265.8       208.8       ``build/views/gve_slice/``, slice-route-06
+``clk``                                          (``d9f32f8``); revision B 364.9, 266.0, 208.9
+top ``clk``  705.5       525.2       427.0       ``build/views/gve_top/``, top-route-12
+                                                 (``41c86d5``)
+top          722.2       554.3       467.4       ``build/views/gve_top/``, top-route-12
+``axi_clk``                                      (``41c86d5``)
 ===========  ==========  ==========  ==========  ===============================================
+
+The top aims each slice's registers later than its own where the slice's
+channel inputs need the setup (specification, section Clock trees): on
+top-route-12 the slices' registers stood 16.8 to 23.5 ps after the top's
+mean at SS and 11.4 ps before to 5.1 ps after it at FF (``make
+clock-report``).
 
 Supply pins
 -----------
@@ -346,3 +363,32 @@ trunk. Inside the top, each slice channel pin is driven by the top's
 ``BUFx4_ASAP7_75t_R`` in the port band, and the north pins by the top's
 registers across the bus channel. The resets have no budget. Each is bounded
 to one period of its own clock.
+
+Revisions
+---------
+
+Revision A needs tiles padded to multiples of eight rows. Revision B, a
+functional ECO on revision A's final slice, lets a tile end on any row: each
+PC's low three row bits drive the accumulator write masks on the tile's last
+write and clear the unused ``res_lane_valid`` bits ("Haven-GVE interface",
+section Revision B). It adds 100 cells to each slice and moves none; the
+slice's pins, outline, abstract and clock tree are revision A's, and so is
+the whole top layout. Both revisions build from the same sources: ``eco/``
+holds revision B's change as a patch that make applies to a copy.
+
+Not signed off
+--------------
+
+- Revision B: its slice fails sign-off on mutants alone (25 of 30 caught,
+  at least 85% needed); its top has no recorded sign-off run.
+- Flat timing across the levels misses setup at SS by 32.0 ps on
+  top-route-12, through the views' missing derate above; sign-off times the
+  top on the views.
+- The top's global route of top-route-12 has 4 overflowing gcells in the
+  strip between ``u_slice0`` and ``u_vecbuf/u_half1``; its detailed routes
+  are clean.
+- The slice's utilization is 55.6%, over the plan's 52% within 3 points.
+- Every figure that passes through an SRAM rests on its typical view alone
+  and is an estimate, IR drop included.
+
+The README's table of targets names the run of each figure.

@@ -888,6 +888,15 @@ registers to match it. Three changes are made around it:
   slice's timing view. The top's ``clk`` and ``axi_clk`` trees are then delayed
   at their roots until the top's registers meet the slices' registers, so that
   the ports between the levels keep their budgets.
+- A channel input runs from its die pin through one band buffer to the slice
+  pin, so no repair at the top changes its delay. Its setup check takes the
+  reference register's late clock and the slice register's early one, and so
+  carries the derate over both the top's trees and the slice's trunk, which
+  the slice's own budget does not see. Where a slice's channel inputs, on the
+  extracted routed top, lack 15 ps of setup slack at SS, the top's route
+  repair aims that slice's registers that much later than the top's mean
+  arrival, to the nearest pad buffer; the slice's outputs into the top lose
+  as much, and the same repair takes them.
 
 The project's own clock report gives insertion delay and skew for each level,
 and the skew between the top's registers and the slices' registers, which

@@ -66,6 +66,9 @@ signoff-15b     7140d19    gve_slice  revision B     +0.9      0         +7.5   
 signoff-15b     7140d19    gve_slice  revision B     +0.9      0         +7.5     \-        0       [39]
 top-route-11    40a41c0    gve_top    final          -10.5     \-        +2.5     4         0       38,784 [38]
 top-trial-16    40a41c0    gve_top    final          -18.5     -75.9     +6.7     \-        \-      [40]
+top-route-12    41c86d5    gve_top    final          +8.9      0         +2.6     4         0       38,742 [41]
+signoff-16      41c86d5    gve_top    final          +2.8      0         +2.6     \-        0       38,742 [42]
+gr-trial-01     851b031 *  gve_top    global route   \-        \-        \-       0         \-      [43]
 ==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
 
 From ``slice-cts-01`` on, slack and hold are with the built tree and placement
@@ -170,7 +173,15 @@ between ``u_slice0`` and ``u_vecbuf/u_half1`` (``make route-report``). [39] SIGN
 against 85%; the revision B survivor changes only the accumulator write masks;
 recorded. [40] Trial sign-off without drc, not recorded: slack (the
 command-ready inputs) and the pending electrical row fail, 20 checks pass,
-the constraint audit did not end in the session.
+the constraint audit did not end in the session. [41] From route repair on
+``top-route-11``'s detailed route (tree, global and detailed route stages
+held); route repair aimed slices 0, 1 and 3 one trunk pad later for their
+channel inputs and routed clean afresh after two DRT-1231 stops; the flow's
+functional figures after the hold ECO (1 buffer); overflow of
+``top-route-11``'s global route (``runs/route-11.rst``). [42] SIGNOFF PASS,
+recorded, 38 minutes at 8 jobs. [43] The global route stage alone, from
+``top-route-11``'s tree stage at 3 threads in a separate worktree, with
+fifty rounds of overflow removal; no overflow at the end of either route.
 
 A star marks RTL of that commit run with flow scripts from before they were
 committed.
@@ -222,6 +233,9 @@ The records in this folder, by title:
   sign-off, and the timing ECO's setup guard at the top.
 - Closure, third pass: the top's clock branches and its hold ECO's
   detailed route, and revision B's first sign-off.
+- Closure, fourth pass: the slices' clocks for the channel inputs, the top
+  signed off, flat timing against the views, and the global route's
+  overflow rounds.
 
 The pictures in ``runs/pictures`` are drawn by ``make pictures`` from the
 placed databases (``scripts/layout_boxes.tcl`` and

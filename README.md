@@ -13,40 +13,32 @@ macros.
 ![Placed top level: the four slices along the south edge, the west leg with
 its four SRAMs, the bus channel and the notch](runs/pictures/gve_top_placed.png)
 
-The picture is the top after detailed placement (run `top-route-11`, commit `40a41c0`): slices in
+The picture is the top after detailed placement (run `top-route-11`, commit `40a41c0`; `top-route-12` keeps its placement): slices in
 light blue, SRAMs in orange, standard cells in dark blue (the channel ports'
 buffers in the band under the slices), the notch in dark grey and the bus
 channel in light grey.
 
-**Status: revision A, third closure pass. The slice is signed off; the top
-is not, and revision B's slice is not yet.** The slice was built again from
-synthesis on a new machine (`slice-route-06`, `runs/route-10.rst`); its
-layout differs from `slice-route-04`'s for a reason not yet found. Its hold
-ECO's detailed route now runs in a session of its own: a restart in the same
-session went on from the stopped run's own state and kept 18 markers (74 and
-45 on the top's `top-route-09` and `top-route-10`). It passed sign-off
-(`signoff-15`, commit `d9f32f8`): setup +15.4 ps, hold +7.5 ps. Revision B's
-ECO on it adds 100 cells and moves none, routes clean and is equivalent to
-its RTL (`eco-03`); its first sign-off failed bench, gatesim, coverage and
-mutants because sign-off's bench, which may not bind into the accumulator
-macros, still expected the masked writes; with that corrected it fails on
-mutants alone, 25 of 30 against 26, where the one revision B survivor
-changes only the write masks, which show at no port (`signoff-15b`). The top has no final layout
-since `signoff-12` (commit `46194e4`, which fails on slack, slew and levels):
-`top-route-10` stopped in its hold ECO on 45 markers. `top-route-11`'s
-route repair stopped on DRT-1231 at four different registers in turn until
-it routed every net afresh in a new session, clean; after its timing ECO
-the flow reads -10.5 ps of setup on the core reset into slice 3 alone, and
-its hold ECO routed clean, so the top has a final layout again. A trial
-sign-off without drc (`top-trial-16`, not recorded) read hold met at every
-corner, no electrical miss, and setup -18.5 ps on the command-ready inputs
-into the slices, whose registers capture 100 ps before the top's reference
-register: the flow balanced the slices' trunks against its own figure of the
-top's registers, not sign-off's mean arrival. The RTL is
-frozen (section RTL freeze). `make views` writes the hand-off views of
-revision A (`doc/integration.rst`, section Hand-off views) and now of
-revision B too; the top's sets wait for a top GDS that contains the
-signed-off slice.
+**Status: revision A, fourth closure pass. Both levels of revision A are
+signed off; revision B's slice is not yet, and neither is revision B's top.**
+The slice passed sign-off on `slice-route-06` (`signoff-15`, commit
+`d9f32f8`: setup +15.4 ps, hold +7.5 ps). The top passed on `top-route-12`
+(`signoff-16`, flow commit `41c86d5`: 29 checks, setup +2.8 ps at SS, hold
++2.6 ps at FF). Its route repair now aims each slice's clock later where the
+slice's channel inputs lack setup, read against sign-off's reference
+register: a channel input passes one band buffer and nothing else, so only
+the clock can give it slack, and its check carries the derate over both
+levels' clock paths (`runs/route-11.rst`). Open: flat timing misses setup by
+32.0 ps at SS, mostly because the slice's Liberty views leave out the derate
+over the slice's own paths (`write_timing_model` ignores
+`set_timing_derate`), which sign-off cannot see; the top's global route of
+`top-route-12` keeps 4 overflowing gcells in the strip over slice 0, which
+fifty rounds of overflow removal cleared in a trial (`top-route-13`, below,
+is the run with them); the slice's utilization is 55.6% against 52% within 3
+points; revision B's slice fails sign-off on mutants alone (25 of 30, its
+one survivor changes only the accumulator write masks, which show at no
+port). `make views` builds every hand-off view of both revisions
+(`doc/integration.rst`, section Hand-off views). The RTL is frozen (section
+RTL freeze).
 
 ## Targets and results
 
@@ -64,24 +56,24 @@ its final layout with extracted wires (`signoff-05`).
 | coverage | 90% of lines and branches | 100% and 100% at both levels (one exclusion at the top, with its reason) | `93846a4`, signoff-03 and its top run | met, in CI |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 19; slice 27 and 19 | `93846a4`, signoff-03 and its top run | met; survivors in `runs/bench-02.rst` |
 | slice size | about 26,000 cells | 32,925 at synthesis; 46,409 placed: 22,953 logic, 7,932 scan flops, 2,205 clock tree, 2,348 taps, 512 ties, 1,545 port buffers, 5,619 hold buffers (20 of them the hold ECO's), 3,295 other repair (`scripts/cell_kinds.tcl`) | `d9f32f8`, slice-route-06 | over the estimate, reported |
-| top size | about 14,000 cells of its own | 20,927 at synthesis; 38,784 placed: 13,555 logic, 7,343 scan flops, 1,010 clock tree, 4,311 taps, 2 ties, 4,855 port buffers, 2,715 hold buffers, 4,993 other repair (`make sizes`) | `40a41c0`, top-route-11 | over the estimate, reported |
+| top size | about 14,000 cells of its own | 20,927 at synthesis; 38,742 placed: 13,555 logic, 7,343 scan flops, 1,007 clock tree, 4,311 taps, 2 ties, 4,855 port buffers, 2,679 hold buffers, 4,990 other repair (`make sizes`) | `41c86d5`, top-route-12 | over the estimate, reported |
 | setup slack, slice | 0 at SS, both modes | +15.4 ps at SS (func) | `d9f32f8`, signoff-15 | met |
 | hold slack, slice | 0 at SS, TT and FF | +7.5 ps, after the hold ECO stage's 20 buffers (7 ps margin, for the top's flat timing) | `d9f32f8`, slice-route-06, signoff-15 | met |
-| setup and hold, top | 0 | trial sign-off of top-route-11 (not recorded, drc and the constraint audit left out): setup -18.5 ps at SS (func), 7 of 18,082 endpoints, 75.9 ps in all, the command-ready inputs into the slices; hold +42.4 ps at SS, +25.1 ps at TT, +6.7 ps at FF. Last recorded: signoff-12, setup -33.2 ps, hold -7.0 ps at FF | `40a41c0`, top-trial-16; `46194e4`, signoff-12 | open |
-| cross-level clock skew | within 5% of the period (47 ps) | 12.9 ps at SS (slice 3), 20.7 ps at FF (slice 0), on the final layouts with extracted wires | `46194e4`, `make clock-report` on top-route-08 | met |
+| setup and hold, top | 0 | setup +2.8 ps at SS (func, `vu_res_ready` into `u_resbuf`); the channel inputs +4.0 to +10.8 ps (from -18.5 on top-trial-16); hold +8.8 ps at SS, +5.4 ps at TT, +2.6 ps at FF | `41c86d5`, top-route-12, signoff-16 | met |
+| cross-level clock skew | within 5% of the period (47 ps) | 23.5 ps at SS (slice 2), 11.4 ps at FF (slice 0), on the final layouts with extracted wires | `41c86d5`, `make clock-report` on top-route-12 | met |
 | slice routing | no violation, no overflow | 0 overflow in the global routes and route repair's; detailed route and the hold ECO's route clean; no violation at a macro pin (`make route-report` reads route repair's global route, not the hold ECO's) | `d9f32f8`, slice-route-06 | met at route repair; open: the route report does not yet read the final stage's global route |
-| top routing | no violation, no overflow | global route: 4 overflowing gcells, all in the strip between `u_slice0` and `u_vecbuf/u_half1`, one track each; route repair's route afresh and the hold ECO's route clean; no violation at a macro pin (`make route-report`) | `40a41c0`, top-route-11 | open: 4 gcells in a channel |
-| slice utilization | 52% | 55.6% routed, by `make targets`: 5,550 hold buffers, 1,649 more than on signoff-11, for the channel inputs' hold margin | `46194e4`, signoff-12 | open: 0.6 points over the 3-point band |
-| top logic utilization | 54% | 52.5% routed, by `make targets` | `46194e4`, signoff-12 | met |
+| top routing | no violation, no overflow | global route: 4 overflowing gcells, all in the strip between `u_slice0` and `u_vecbuf/u_half1`, one track each; route repair's route afresh and the hold ECO's route clean; no violation at a macro pin (`make route-report`). A trial of the global route stage with fifty rounds of overflow removal ended without overflow (gr-trial-01) | `41c86d5`, top-route-12 (global route of top-route-11) | open: 4 gcells in a channel; top-route-13 routes with the fifty rounds |
+| slice utilization | 52% | 55.6% routed, by `make targets` (slice-route-06, 5,619 hold buffers, most of them for the channel inputs' hold margin) | `41c86d5`, `make targets` on slice-route-06 | open: 0.6 points over the 3-point band |
+| top logic utilization | 54% | 52.5% routed, by `make targets` | `41c86d5`, `make targets` on top-route-12 | met |
 | channels between slices | at most 12 um | 10.044 um | top-place-01 | met |
-| SLVT share | at most 25% of cells | 2.05% slice, 4.39% top | `46194e4`, `make targets` in signoff-12 | met |
-| IR drop, sum of levels | at most 3% per rail | VDD 0.569% slice + 1.900% top = 2.468%; VSS 0.538% + 2.231% = 2.769%, fed from the bumps; estimates, since the SRAMs' power is only what their views state | `46194e4`, `make targets` in signoff-12 | met |
+| SLVT share | at most 25% of cells | 2.04% slice, 3.47% top | `41c86d5`, `make targets` on top-route-12 | met |
+| IR drop, sum of levels | at most 3% per rail | VDD 0.569% slice + 1.900% top = 2.468%; VSS 0.538% + 2.231% = 2.769%, fed from the bumps; estimates, since the SRAMs' power is only what their views state | `41c86d5`, `make targets` on top-route-12 (signoff-15 and signoff-16) | met |
 | DRC and LVS, slice | clean | clean | `46194e4`, signoff-12 | met |
-| DRC and LVS, top | clean | lvs 7 of 7 items; drc 3 of 3 items on the deck's sample of windows | `46194e4`, signoff-12 | met, DRC on a sample |
+| DRC and LVS, top | clean | lvs 7 of 7 items; drc 3 of 3 items on the deck's sample of windows | `41c86d5`, signoff-16 | met, DRC on a sample |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; recorded | `d9f32f8`, signoff-15 | met |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, clocks (16 of 16), routing, drc, lvs and ir among them; failed: slack (above), electrical (slew up to 0.464 ns against 0.32 on 8 pins at SS), levels (the slice it used was not signed off then); recorded. No top run since has reached its final stage | `46194e4`, signoff-12 | open |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, slack, electrical, clocks, levels, routing, drc, lvs and ir among them; recorded | `41c86d5`, top-route-12, signoff-16 | met |
 | sign-off, revision B slice | SIGNOFF PASS, at most 250 cells added and moved | SIGNOFF FAIL on mutants alone: 25 of 30 caught (83.3%, at least 85%); the one revision B survivor changes only the accumulator write masks, which show at no port and which sign-off's bench may not watch (the own bench kills it); 28 checks pass, slack (setup +0.9 ps, hold +7.5 ps), frozen and equivalence among them; 100 added, 0 moved; recorded | `7140d19`, eco-03, signoff-15b | open |
-| flat timing across the hierarchy | 0 | every net annotated; setup -49.1 ps at SS (func; `u_slice3/seg_ready` into `u_split/spare0_data[121]`), +196.9 ps at FF; hold -2.5 ps at SS and -7.0 ps at FF (TNS -9.5 and -81.2 ps, from -134.6 and -517.1), the channel inputs' misses gone; shift setup +2,728.5 ps | `46194e4`, `make flat-sta` in signoff-12 | open |
+| flat timing across the hierarchy | 0 | with sign-off's SDC of each mode and corner: setup -32.0 ps at SS (func; the core reset into `u_slice3/u_sched0/cmd_valid`; then the channel inputs into `u_slice0`'s scheduler clock gates, -14.6 ps), TNS -279.7 ps; +178.8 ps at FF; hold +8.8 ps at SS and +2.6 ps at FF; shift met in both corners. The slice's Liberty views leave out the derate over the slice's own paths, 18.6 ps on the worst channel input | `41c86d5` with the flat check of this commit, `make flat-sta` on top-route-12 | open |
 | scan shift through every chain | every chain shifts | every chain of both levels shifts with no mismatch on the final netlists | `46194e4`, `make scan-sim` in signoff-12 | met |
 | four-state simulation | no control output unknown after reset | no control output unknown after reset, on the RTL and on the synthesized netlists (`make xcheck`) | `46194e4`, signoff-12 | met |
 | outline | about 478 x 222 um | 534.006 x 264.924 um, with a 12-row port band under the slices | `f24400e`, top-route-04 | larger: the slice is 123.9 x 148.2 um |
@@ -132,7 +124,7 @@ input and requires it to fail.
 | `make slice-place`, `make top-place` | each level through detailed placement, with the floorplan check |
 | `make scan-sim` | pushes a pattern through every scan chain of the final netlists (slice alone, and the top with its four slices) and checks it at `scan_out` |
 | `make xcheck` | a four-state simulation in Icarus of the top, on the RTL and on the netlists, in which no control output may be unknown after reset |
-| `make flat-sta` | flat timing of the top with its four slices as netlists, each level's SPEF, SS and FF, both modes |
+| `make flat-sta` | flat timing of the top with its four slices as netlists, each level's SPEF and sign-off's SDC of each mode and corner (which names the top's own reference registers), SS and FF, both modes; run it after both levels' sign-off |
 | `make targets` | utilization per level, the channels between slices, the SLVT share and the sum of the two levels' IR drop |
 | `make route-report` | global-route overflow in macro channels and routing violations at macro pins, per level |
 | `make clock-report` | insertion delay and skew of each level's tree, and the skew between the top's registers and the slices' |
