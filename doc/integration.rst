@@ -380,7 +380,9 @@ Not signed off
 --------------
 
 - Revision B: its slice fails sign-off on mutants alone (25 of 30 caught,
-  at least 85% needed); its top has no recorded sign-off run.
+  at least 85% needed), and its top on slack: the slices' ``res_lane_valid``
+  outputs come 237 ps later than revision A's, and the frozen top misses by
+  132.8 ps on them (``signoff-16b``).
 - Flat timing across the levels misses setup at SS by 32.0 ps on
   top-route-12, through the views' missing derate above; sign-off times the
   top on the views.

@@ -1,12 +1,12 @@
 Closure, fourth pass: the slices' clocks for the channel inputs, the top signed off
 =====================================================================================
 
-Runs ``top-route-12``, ``signoff-16``, ``own-16``, ``gr-trial-01`` and ``top-route-13``
-------------------------------------------------------------------------------------------
+Runs ``top-route-12``, ``signoff-16``, ``own-16``, ``gr-trial-01``, ``top-route-13`` and ``signoff-16b``
+-----------------------------------------------------------------------------------------------------------
 
 This pass takes the misses of ``top-trial-16`` (``top-route-11``, commit
 ``40a41c0``): setup -18.5 ps at SS on the command-ready inputs into the
-slices. Every figure below is from the named run; the slice is
+slices; it ends with revision B's top on the signed-off layout. Every figure below is from the named run; the slice is
 ``slice-route-06`` (``d9f32f8``) throughout, unchanged.
 
 Cause: the channel inputs' clocks
@@ -156,7 +156,87 @@ Run ``top-route-13``
 --------------------
 
 The top from its global route stage at ``851b031``, 12 threads (the tree
-stage held with ``make -o``), started after ``signoff-16``. Both routes of
-its global route stage ended without overflow, as in ``gr-trial-01``, and
-its database holds the same six stale markers. Its later stages were
-running at this record's commit.
+stage held with ``make -o``), after ``signoff-16``. Both routes of the
+global route stage ended without overflow, as in ``gr-trial-01``; the
+database kept the same six stale markers. Route repair aimed slices 1, 2
+and 3 one pad later (slice 0 stood 19.9 ps after the top's registers
+already) and routed clean in its first session; the timing ECO made 1,423
+flavour changes and the hold ECO none. 38,705 placed cells.
+
+``make route-report`` passes at both levels: the top's six markers lie at x
+132 to 144 um, in no macro channel, and no violation touches a macro pin.
+
+A trial sign-off of slack, electrical and routing (``top-trial-17``, not
+recorded) read:
+
+    fail setup/func/SS: -0.028924 ns (at least 0), vu_res_ready to u_resbuf/vu_res_data[192]$_DFF_P_/D; 146 of 18082 endpoints miss, by 1.042 ns in all
+
+with electrical and routing passing, hold met (+2.7 ps at FF), the channel
+inputs at +3.7 to +13.7 ps and the slices' outputs into the top at +18.4 ps
+and more. ``vu_res_ready``'s fan-out tree carries three hold buffers ahead
+of its select gates (``hold17559``, ``hold17551``, ``hold17427``: 111 ps at
+SS), where ``top-route-12``'s carried one. They come from route repair's hold
+repair, which reads a port path's hold against the SDC's reference register,
+chosen before the SPEF was read: ``u_ctrl/cfg_tccdl[1]``, 13.3 ps earlier
+at SS than the register that sign-off chooses on the extracted wires. So
+route repair sees port paths' hold 13.3 ps worse and their setup 13.3 ps
+better than sign-off does. Sign-off reads the worst hold from
+``vu_res_ready`` at +18.6 ps at FF with all three in place.
+
+The flow went back to ten rounds (``989a05f``), so that it is again the flow
+that built the signed-off ``top-route-12``; a rebuild of it has not been run. The fifty rounds return once the stages
+that read extracted wires read the SDC after them, and choose the reference
+as sign-off does.
+
+Revision B's top: ``signoff-16b``
+---------------------------------
+
+``signoff run signoff/gve_top_eco.toml -D revision_a=build/gve_top_r12 -j 8
+--record``: revision B's top is ``top-route-12``'s layout (``make
+top-revb-final`` copied it before ``top-route-13`` began, and streamed its
+GDS with revision B's slices), and the frozen check's start is
+``top-route-12``'s DEF, copied to ``build/gve_top_r12``, since
+``build/gve_top`` held ``top-route-13`` by then. A pending row names the
+levels check, whose slice (``signoff-15b``) fails on mutants. Frozen passes
+(nothing of the top's own changed), and so do bench, equivalence, gatesim,
+coverage, electrical, routing, lvs and ir. Slack fails:
+
+    fail setup/func/SS: -0.13278 ns (at least 0), u_slice3/res_lane_valid[7] to u_tree/input_path[3].fifo_in[263]$_DFF_P_/D; 14 of 18082 endpoints miss, by 0.7994 ns in all
+
+The run ended, recorded:
+
+    SIGNOFF FAIL gve_top_eco (not signed off): 28 passed; failed: slack; open: levels; not applicable: antenna, rebuilt, faults, record
+
+with ``eco_cells_changed`` at 0 and hold +2.6 ps at FF.
+
+Revision B's slice view puts ``res_lane_valid[7]`` 879.4 ps after the
+slice's clock pin at SS (at the lowest load), revision A's 642.1 ps: the
+lane-valid outputs now pass the revision B mask logic, which the ECO placed
+beside the output buffers and fed from the tile-slot and row-bit registers.
+The slice meets its own 300 ps output budget with it (setup +0.9 ps on
+``signoff-15b``, the figure that had stood unexplained against revision A's
++15.4 ps), but the top, frozen, had used more than its 300 ps on these
+paths while revision A's outputs came early: 340 ps from ``u_slice3``'s pin
+to ``u_tree/input_path[3].fifo_in[263]`` through four buffers. A functional
+ECO under a frozen top has to keep the slice's interface timing as it was;
+masking the lane-valid bits at the register's input, so that the outputs
+stay driven by a register, would keep revision A's arcs.
+
+What is open after this pass
+----------------------------
+
+- Revision B's lane-valid outputs, 237 ps later than revision A's, which
+  the frozen top cannot take (``signoff-16b``).
+- The flow's reference register: the stages on extracted wires read the SDC
+  before the SPEF. A change to the stage driver, which every stage of both
+  levels reads, rebuilds both levels.
+- Flat timing's setup at SS (-32.0 ps): the slice views' missing derate
+  falls on the core reset and the segment buses of slice 3 both ways, and on
+  the channel inputs; slice 3 has no clock room left between its inputs and
+  its outputs.
+- The route report on the signed-off layout (4 gcells), closed on
+  ``top-route-13``'s layout by the fifty rounds.
+- The global route's stale markers: the router keeps congestion markers
+  that its final rounds no longer show. A route that reads its own final
+  report (``-verbose``) and drops the markers when it ends without overflow
+  was tried on the top's tree stage and ran; it is not yet in the flow.

@@ -69,6 +69,9 @@ top-trial-16    40a41c0    gve_top    final          -18.5     -75.9     +6.7   
 top-route-12    41c86d5    gve_top    final          +8.9      0         +2.6     4         0       38,742 [41]
 signoff-16      41c86d5    gve_top    final          +2.8      0         +2.6     \-        0       38,742 [42]
 gr-trial-01     851b031 *  gve_top    global route   \-        \-        \-       0         \-      [43]
+top-route-13    851b031    gve_top    final          -14.2     -105.0    +2.7     0         0       38,705 [44]
+top-trial-17    851b031    gve_top    final          -28.9     -1,042    +2.7     \-        \-      [45]
+signoff-16b     41c86d5    gve_top    revision B     -132.8    -799.4    +2.6     \-        0       [46]
 ==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
 
 From ``slice-cts-01`` on, slack and hold are with the built tree and placement
@@ -182,6 +185,15 @@ functional figures after the hold ECO (1 buffer); overflow of
 recorded, 38 minutes at 8 jobs. [43] The global route stage alone, from
 ``top-route-11``'s tree stage at 3 threads in a separate worktree, with
 fifty rounds of overflow removal; no overflow at the end of either route.
+[44] From the global route stage (tree stage held), fifty rounds; the
+flow's functional figures after the timing ECO (``vu_res_ready`` into
+``u_resbuf``), with the reference register chosen before the SPEF; no
+overflow at the end of the global routes, six stale markers outside the
+channels (``make route-report`` passes). [45] Trial sign-off of slack,
+electrical and routing, not recorded: setup fails on ``vu_res_ready`` into
+``u_resbuf``, 146 endpoints; electrical and routing pass. [46] Revision B's
+top (``top-route-12``'s layout with revision B's slices): SIGNOFF FAIL on
+slack, levels open on the revision B slice; recorded.
 
 A star marks RTL of that commit run with flow scripts from before they were
 committed.

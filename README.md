@@ -31,12 +31,17 @@ levels' clock paths (`runs/route-11.rst`). Open: flat timing misses setup by
 32.0 ps at SS, mostly because the slice's Liberty views leave out the derate
 over the slice's own paths (`write_timing_model` ignores
 `set_timing_derate`), which sign-off cannot see; the top's global route of
-`top-route-12` keeps 4 overflowing gcells in the strip over slice 0, which
-fifty rounds of overflow removal cleared in a trial (`top-route-13`, below,
-is the run with them); the slice's utilization is 55.6% against 52% within 3
+`top-route-12` keeps 4 overflowing gcells in the strip over slice 0; fifty
+rounds of overflow removal cleared them (`top-route-13`, route report
+passes), but that layout missed setup by 28.9 ps on `vu_res_ready`, whose
+fan-out took three hold buffers from route repair, which still reads port
+paths against a reference register chosen before the SPEF is read, 13.3 ps
+early; the flow went back to ten rounds until that is fixed; the slice's utilization is 55.6% against 52% within 3
 points; revision B's slice fails sign-off on mutants alone (25 of 30, its
 one survivor changes only the accumulator write masks, which show at no
-port). `make views` builds every hand-off view of both revisions
+port), and revision B's top on slack (`signoff-16b`: -132.8 ps, the
+slices' lane-valid outputs, which revision B's mask logic makes 237 ps
+later while the top is frozen). `make views` builds every hand-off view of both revisions
 (`doc/integration.rst`, section Hand-off views). The RTL is frozen (section
 RTL freeze).
 
@@ -62,7 +67,7 @@ its final layout with extracted wires (`signoff-05`).
 | setup and hold, top | 0 | setup +2.8 ps at SS (func, `vu_res_ready` into `u_resbuf`); the channel inputs +4.0 to +10.8 ps (from -18.5 on top-trial-16); hold +8.8 ps at SS, +5.4 ps at TT, +2.6 ps at FF | `41c86d5`, top-route-12, signoff-16 | met |
 | cross-level clock skew | within 5% of the period (47 ps) | 23.5 ps at SS (slice 2), 11.4 ps at FF (slice 0), on the final layouts with extracted wires | `41c86d5`, `make clock-report` on top-route-12 | met |
 | slice routing | no violation, no overflow | 0 overflow in the global routes and route repair's; detailed route and the hold ECO's route clean; no violation at a macro pin (`make route-report` reads route repair's global route, not the hold ECO's) | `d9f32f8`, slice-route-06 | met at route repair; open: the route report does not yet read the final stage's global route |
-| top routing | no violation, no overflow | global route: 4 overflowing gcells, all in the strip between `u_slice0` and `u_vecbuf/u_half1`, one track each; route repair's route afresh and the hold ECO's route clean; no violation at a macro pin (`make route-report`). A trial of the global route stage with fifty rounds of overflow removal ended without overflow (gr-trial-01) | `41c86d5`, top-route-12 (global route of top-route-11) | open: 4 gcells in a channel; top-route-13 routes with the fifty rounds |
+| top routing | no violation, no overflow | global route: 4 overflowing gcells, all in the strip between `u_slice0` and `u_vecbuf/u_half1`, one track each; route repair's route afresh and the hold ECO's route clean; no violation at a macro pin (`make route-report`). With fifty rounds of overflow removal (`851b031`, top-route-13) no gcell in a channel overflowed and the route report passed, but that layout missed setup (top-trial-17: -28.9 ps, `vu_res_ready`), and the flow went back to ten rounds (`989a05f`) | `41c86d5`, top-route-12 (global route of top-route-11); `851b031`, top-route-13 | open: 4 gcells in a channel on the signed-off layout |
 | slice utilization | 52% | 55.6% routed, by `make targets` (slice-route-06, 5,619 hold buffers, most of them for the channel inputs' hold margin) | `41c86d5`, `make targets` on slice-route-06 | open: 0.6 points over the 3-point band |
 | top logic utilization | 54% | 52.5% routed, by `make targets` | `41c86d5`, `make targets` on top-route-12 | met |
 | channels between slices | at most 12 um | 10.044 um | top-place-01 | met |
@@ -73,6 +78,7 @@ its final layout with extracted wires (`signoff-05`).
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; recorded | `d9f32f8`, signoff-15 | met |
 | sign-off, top | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, slack, electrical, clocks, levels, routing, drc, lvs and ir among them; recorded | `41c86d5`, top-route-12, signoff-16 | met |
 | sign-off, revision B slice | SIGNOFF PASS, at most 250 cells added and moved | SIGNOFF FAIL on mutants alone: 25 of 30 caught (83.3%, at least 85%); the one revision B survivor changes only the accumulator write masks, which show at no port and which sign-off's bench may not watch (the own bench kills it); 28 checks pass, slack (setup +0.9 ps, hold +7.5 ps), frozen and equivalence among them; 100 added, 0 moved; recorded | `7140d19`, eco-03, signoff-15b | open |
+| sign-off, revision B top | SIGNOFF PASS, nothing of the top's own changed | SIGNOFF FAIL on slack: setup -132.8 ps at SS on the slices' `res_lane_valid` outputs into `u_tree` (14 endpoints), which revision B's slice puts 237 ps later than revision A's; levels open on the revision B slice; 28 checks pass, frozen (0 cells changed), bench, equivalence, drc, lvs and ir among them; hold +2.6 ps; recorded | `41c86d5`, top-route-12 with revision B's slices, signoff-16b | open |
 | flat timing across the hierarchy | 0 | with sign-off's SDC of each mode and corner: setup -32.0 ps at SS (func; the core reset into `u_slice3/u_sched0/cmd_valid`; then the channel inputs into `u_slice0`'s scheduler clock gates, -14.6 ps), TNS -279.7 ps; +178.8 ps at FF; hold +8.8 ps at SS and +2.6 ps at FF; shift met in both corners. The slice's Liberty views leave out the derate over the slice's own paths, 18.6 ps on the worst channel input | `41c86d5` with the flat check of this commit, `make flat-sta` on top-route-12 | open |
 | scan shift through every chain | every chain shifts | every chain of both levels shifts with no mismatch on the final netlists | `46194e4`, `make scan-sim` in signoff-12 | met |
 | four-state simulation | no control output unknown after reset | no control output unknown after reset, on the RTL and on the synthesized netlists (`make xcheck`) | `46194e4`, signoff-12 | met |
