@@ -14,6 +14,17 @@ set slice_latency [dict create \
     FF [view_clock_latency $slice_views/gve_slice_FF.latency]]
 rebalance_block_trunks $slice_pins $slice_latency
 
+# Drop the first route's congestion markers
+# The router keeps its last congestion markers in the database and does not clear them when a later
+# route ends without overflow, and the route report reads them: in a trial, the six gcells that this
+# first route left over stood in the database after the final route had ended with none.
+foreach category [[ord::get_db_block] getMarkerCategories] {
+    if {[$category getName] eq "Global route"} {
+        puts "route: [$category getMarkerCount] congestion markers of the first route dropped"
+        odb::dbMarkerCategory_destroy $category
+    }
+}
+
 # Legalize the pad buffers and estimate afresh
 # Repair after the second route stopped with EST-0104 (inconsistent parasitics state) when the
 # trunks were edited on the first route's parasitics and not estimated again before it.

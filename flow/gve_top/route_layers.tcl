@@ -10,6 +10,13 @@ if {![llength [info commands ::gve_plain_global_route]]} {
         if {"-start_incremental" in $args || "-end_incremental" in $args} {
             return [::gve_plain_global_route {*}$args]
         }
+        # Fifty rounds of the router's overflow removal, not the flow's ten: on top-route-11 the
+        # repaired route ended its ten with 4 gcells one track over in the strip between u_slice0 and
+        # u_vecbuf/u_half1; with fifty, a trial from the same tree stage ended both routes with none.
+        set at [lsearch -exact $args -congestion_iterations]
+        if {$at >= 0} {
+            lset args [expr {$at + 1}] 50
+        }
         puts "route: global_route $args -resistance_aware -critical_nets_percentage 10"
         return [::gve_plain_global_route {*}$args -resistance_aware -critical_nets_percentage 10]
     }
