@@ -77,14 +77,14 @@ STAGE_REPORTS_hold_eco := hold_eco_drc.rpt congestion_hold_eco.rpt
 # Stage rules
 define stage_rules
 build/$(1)/stamps/$(2).stamp: $(4) FORCE
-	$$(call stamp,$(4) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(3).tcl $$($(1)_SDC_FILES) $(5),$(OPENROAD_VERSION) $(call block_threads,$(1)) $$($(1)_$(2)_CORNERS) $$($(1)_$(2)_TREE))
+	$$(call stamp,$(4) $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(3).tcl $$($(1)_SDC_FILES) $(5),$(OPENROAD_VERSION) $(call block_threads,$(1)) $$($(1)_$(2)_CORNERS) $$($(1)_$(2)_TREE) $$($(1)_$(2)_SDC_AFTER))
 
 build/$(1)/$(2).odb: build/$(1)/stamps/$(2).stamp
 	@echo "flow: $(1) $(2)"
 	@mkdir -p build/$(1)/logs
 	@rm -f $$(addprefix build/$(1)/reports/,$$(STAGE_REPORTS_$(2)))
 	BLOCK=$(1) STAGE=$(2) SCRIPT=$(3) INPUT=$(4) OUTPUT=$$@ REPORT=build/$(1)/reports/$(2).rpt SDC=$$($(1)_SDC) \
-	    CORNER="$$(or $$($(1)_$(2)_CORNERS),SS)" TREE_BUILT=$$(or $$($(1)_$(2)_TREE),0) \
+	    CORNER="$$(or $$($(1)_$(2)_CORNERS),SS)" TREE_BUILT=$$(or $$($(1)_$(2)_TREE),0) SDC_AFTER_PARASITICS=$$(or $$($(1)_$(2)_SDC_AFTER),0) \
 	    NUM_THREADS=$(call block_threads,$(1)) $(OPENROAD) -exit -no_init -threads $(call block_threads,$(1)) flow/lib/stage.tcl 2>&1 | tee build/$(1)/logs/$(2).log
 
 $(1)-$(2): build/$(1)/$(2).odb

@@ -76,6 +76,7 @@ exec env BLOCK=$block STAGE=extract_balance SCRIPT=lib/extract INPUT=$balance_od
 file delete $balance_odb
 read_spef -corner SS $balance_spef
 read_spef -corner FF $balance_spef
+read_deferred_constraints
 report_timing $report_file 10
 
 # Record the routed layout, so that only what the repair changes is routed again

@@ -33,6 +33,10 @@ $(eval $(call stage_rules,gve_top,repair,gve_top/place,build/gve_top/global_plac
 $(eval $(call stage_rules,gve_top,detail_place,gve_top/place,build/gve_top/repair.odb,$(gve_top_VIEWS) flow/gve_top/func_setup.tcl))
 
 $(foreach stage,$(TREE_STAGES),$(eval gve_top_$(stage)_CORNERS := SS FF))
+# The stages on extracted wires read the SDC after the SPEF, so that the port budgets' reference register
+# is the one sign-off chooses: chosen before, on top-route-13 it stood 13.3 ps early at SS, and route
+# repair put three hold buffers on vu_res_ready's fan-out for hold misses that sign-off does not see.
+$(foreach stage,route_repair timing_eco hold_eco,$(eval gve_top_$(stage)_SDC_AFTER := 1))
 $(foreach stage,$(filter-out cts,$(TREE_STAGES)),$(eval gve_top_$(stage)_TREE := 1))
 $(eval $(call stage_rules,gve_top,stitch,gve_top/scan,build/gve_top/detail_place.odb,$(gve_top_VIEWS) build/gve_slice/scan/chains.txt))
 $(eval $(call stage_rules,gve_top,cts,gve_top/clock,build/gve_top/stitch.odb,$(gve_top_VIEWS) flow/lib/clock.tcl flow/lib/trunks.tcl flow/gve_top/trunk_balance.tcl flow/gve_top/func_setup.tcl))

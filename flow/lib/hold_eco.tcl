@@ -243,6 +243,7 @@ proc net_state {net} {
 
 # Read the routed wires
 load_spef [read_extracted before]
+read_deferred_constraints
 report_timing $report_file 10
 
 # Allow for the port budgets' reference register

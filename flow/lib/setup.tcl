@@ -124,6 +124,14 @@ proc read_constraints {file} {
     }
 }
 
+# Read the constraints that the stage driver held back until the parasitics were read
+proc read_deferred_constraints {} {
+    if {[info exists ::deferred_constraints]} {
+        read_constraints $::deferred_constraints
+        unset ::deferred_constraints
+    }
+}
+
 proc apply_routing_layers {} {
     global max_routing_layer
     set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer

@@ -40,7 +40,13 @@ if {[info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW)} {
 if {[info exists ::env(TREE_BUILT)] && $::env(TREE_BUILT)} {
     set ::clock_tree_built 1
 }
-read_constraints $::env(SDC)
+# A stage that reads extracted wires reads the SDC after them (SDC_AFTER_PARASITICS=1), so that the
+# port budgets' reference register is chosen on those wires, as sign-off chooses it
+if {[info exists ::env(SDC_AFTER_PARASITICS)] && $::env(SDC_AFTER_PARASITICS)} {
+    set ::deferred_constraints $::env(SDC)
+} else {
+    read_constraints $::env(SDC)
+}
 source $flow_platform/setRC.tcl
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
     apply_routing_layers

@@ -7,6 +7,7 @@ source flow/lib/net_names.tcl
 set spef build/$block/route_repair.spef
 read_spef -corner SS $spef
 read_spef -corner FF $spef
+read_deferred_constraints
 
 # Allow for the port budgets' reference register
 # The SDC refers the port delays to the register nearest the mean clock arrival, chosen when it is
