@@ -382,13 +382,11 @@ Not signed off
 - Revision B: its slice fails sign-off on mutants alone (25 of 30 caught,
   at least 85% needed), and its top on slack: the slices' ``res_lane_valid``
   outputs come 237 ps later than revision A's, and the frozen top misses by
-  132.8 ps on them (``signoff-16b``).
-- Flat timing across the levels misses setup at SS by 32.0 ps on
-  top-route-12, through the views' missing derate above; sign-off times the
-  top on the views.
-- The top's global route of top-route-12 has 4 overflowing gcells in the
-  strip between ``u_slice0`` and ``u_vecbuf/u_half1``; its detailed routes
-  are clean.
+  132.8 ps on them (``signoff-16b``, on top-route-12, the top's layout before
+  top-route-14).
+- Flat timing across the levels misses setup at SS by 25.7 ps on
+  top-route-14 (``u_split``'s segment data into slice 3), through the
+  views' missing derate above; sign-off times the top on the views.
 - The slice's utilization is 55.6%, over the plan's 52% within 3 points.
 - Every figure that passes through an SRAM rests on its typical view alone
   and is an estimate, IR drop included.

@@ -1,12 +1,13 @@
 Closure, fourth pass: the slices' clocks for the channel inputs, the top signed off
 =====================================================================================
 
-Runs ``top-route-12``, ``signoff-16``, ``own-16``, ``gr-trial-01``, ``top-route-13`` and ``signoff-16b``
------------------------------------------------------------------------------------------------------------
+Runs ``top-route-12`` to ``top-route-14``, ``signoff-16``, ``signoff-16b``, ``signoff-17``, ``own-16`` and ``gr-trial-01``
+--------------------------------------------------------------------------------------------------------------------------
 
 This pass takes the misses of ``top-trial-16`` (``top-route-11``, commit
 ``40a41c0``): setup -18.5 ps at SS on the command-ready inputs into the
-slices; it ends with revision B's top on the signed-off layout. Every figure below is from the named run; the slice is
+slices; it ends with the top signed off on a layout without overflow in
+any macro channel, and revision B's top judged on the first signed-off one. Every figure below is from the named run; the slice is
 ``slice-route-06`` (``d9f32f8``) throughout, unchanged.
 
 Cause: the channel inputs' clocks
@@ -188,6 +189,55 @@ that built the signed-off ``top-route-12``; a rebuild of it has not been run. Th
 that read extracted wires read the SDC after them, and choose the reference
 as sign-off does.
 
+The reference register read on extracted wires: ``top-route-14``
+-----------------------------------------------------------------
+
+The stage driver now holds the SDC back for a stage that sets
+``SDC_AFTER_PARASITICS`` (the top's route repair, timing ECO and hold ECO),
+and the stage reads it once the SPEF is in, so ``at_mean_arrival`` chooses
+the reference register on the extracted wires, as sign-off does
+(``64ed17f``). The global route's fifty rounds came back with it
+(``fe867db``).
+
+``top-route-14`` is ``top-route-13``'s detailed route taken on from route
+repair with that code. Route repair and the timing ECO ran in a separate
+worktree at 12 threads (the same scripts as ``64ed17f``; its
+``route_repair.odb``, SPEF and ``timing_eco.odb`` were copied into the build
+folder, the stages held with ``make -o``), the hold ECO, final stage and GDS
+through make. Route repair read the reference at
+``u_tree/input_path[0].fifo_entry1[1]``, 0.0 ps from its own choice; it
+found 205 endpoints under its hold margin where ``top-route-13``'s found 270,
+put 202 hold buffers where that run put 229, padded slices 1, 2 and 3 by
+one buffer as before, and routed 2,279 nets clean in its first session. The
+timing ECO made 374 flavour changes and left +5.5 ps at SS at worst (slice
+3's ``seg_ready`` into ``u_split``; ``vu_res_ready`` is off the list), hold
++13.9 ps at SS and +5.1 ps at FF, so the hold ECO changed nothing. 38,678
+placed cells. ``make route-report`` passes: no overflowing gcell in a macro
+channel (the database's six stale markers lie outside them), the
+incremental route of 2,279 nets without overflow, no violation at a macro
+pin.
+
+Sign-off: ``signoff-17``
+------------------------
+
+``signoff run signoff/gve_top.toml -j 8 --record`` on ``top-route-14``, 36
+minutes:
+
+    SIGNOFF PASS gve_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +5.1 ps at SS (func, ``pc1_cmd_ready`` into slice 0), hold +13.8 ps at
+SS, +11.9 ps at TT and +5.1 ps at FF, 526,650 um of wire, 423.0 mW. The
+flow's own figure after the timing ECO, +5.5 ps, now stands 0.4 ps from
+sign-off's. Per slice at SS, the channel inputs read +5.1, +7.9, +10.2 and
++10.6 ps, and the outputs into the top +111.3, +195.9, +40.9 and +5.5 ps
+(slice 3's ``seg_ready`` into ``u_split``). ``make clock-report``: cross-level
+skew at most 24.5 ps at SS (slice 3). ``make targets``: as on
+``top-route-12``, the slice's utilization alone fails; the top's is 52.4%,
+its SLVT share 4.33%. ``make scan-sim`` and ``make xcheck`` pass. ``make
+flat-sta``: setup -25.7 ps at SS (TNS -490.9 ps, eight of slice 3's
+``u_stage`` segment registers, fed from ``u_split``), hold +9.8 ps at SS and
++4.8 ps at FF, shift met.
+
 Revision B's top: ``signoff-16b``
 ---------------------------------
 
@@ -226,17 +276,16 @@ What is open after this pass
 ----------------------------
 
 - Revision B's lane-valid outputs, 237 ps later than revision A's, which
-  the frozen top cannot take (``signoff-16b``).
-- The flow's reference register: the stages on extracted wires read the SDC
-  before the SPEF. A change to the stage driver, which every stage of both
-  levels reads, rebuilds both levels.
-- Flat timing's setup at SS (-32.0 ps): the slice views' missing derate
-  falls on the core reset and the segment buses of slice 3 both ways, and on
-  the channel inputs; slice 3 has no clock room left between its inputs and
-  its outputs.
-- The route report on the signed-off layout (4 gcells), closed on
-  ``top-route-13``'s layout by the fifty rounds.
+  the frozen top cannot take (``signoff-16b``); revision B's top is to be
+  signed off again on ``top-route-14``.
+- Flat timing's setup at SS: the slice views' missing derate falls on the
+  core reset and the segment buses of slice 3 both ways, and on the channel
+  inputs; slice 3 has no clock room left between its inputs and its
+  outputs.
 - The global route's stale markers: the router keeps congestion markers
   that its final rounds no longer show. A route that reads its own final
   report (``-verbose``) and drops the markers when it ends without overflow
   was tried on the top's tree stage and ran; it is not yet in the flow.
+- The slice: its utilization, and its stages, which now read the stage
+  driver of ``64ed17f`` (the slice sets no ``SDC_AFTER_PARASITICS``, so it
+  behaves as before, but make rebuilds it).

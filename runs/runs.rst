@@ -72,6 +72,8 @@ gr-trial-01     851b031 *  gve_top    global route   \-        \-        \-     
 top-route-13    851b031    gve_top    final          -14.2     -105.0    +2.7     0         0       38,705 [44]
 top-trial-17    851b031    gve_top    final          -28.9     -1,042    +2.7     \-        \-      [45]
 signoff-16b     41c86d5    gve_top    revision B     -132.8    -799.4    +2.6     \-        0       [46]
+top-route-14    64ed17f    gve_top    final          +5.5      0         +5.1     0         0       38,678 [47]
+signoff-17      64ed17f    gve_top    final          +5.1      0         +5.1     \-        0       38,678 [48]
 ==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
 
 From ``slice-cts-01`` on, slack and hold are with the built tree and placement
@@ -193,7 +195,13 @@ channels (``make route-report`` passes). [45] Trial sign-off of slack,
 electrical and routing, not recorded: setup fails on ``vu_res_ready`` into
 ``u_resbuf``, 146 endpoints; electrical and routing pass. [46] Revision B's
 top (``top-route-12``'s layout with revision B's slices): SIGNOFF FAIL on
-slack, levels open on the revision B slice; recorded.
+slack, levels open on the revision B slice; recorded. [47] ``top-route-13``'s
+detailed route from route repair on, with the SDC read after the SPEF:
+route repair and the timing ECO in a separate worktree with the scripts of
+``64ed17f`` (their databases copied into the build folder), the hold ECO
+(no change) and the final stage through make; the flow's functional figures
+after the timing ECO; no overflow in a macro channel (``make
+route-report``). [48] SIGNOFF PASS, recorded, 36 minutes at 8 jobs.
 
 A star marks RTL of that commit run with flow scripts from before they were
 committed.

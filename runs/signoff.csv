@@ -36,19 +36,19 @@ gve_top,bench_beats_per_cycle,7.82
 gve_top,bench_cycles,4004
 gve_top,bench_first_beat_ns,695
 gve_top,bench_last_beat_ns,3657
-gve_top,cell_area_um2,5610.02
+gve_top,cell_area_um2,5594.78
 gve_top,core_area_um2,139578
 gve_top,die_area_um2,141471
 gve_top,excepted_endpoints,844
 gve_top,exceptions,7
-gve_top,hold_slack_ns,0.002647
+gve_top,hold_slack_ns,0.005087
 gve_top,max_delays_ns,7.829
 gve_top,period_ns,0.943
-gve_top,power_mw,423.067
-gve_top,setup_slack_ns,0.002758
+gve_top,power_mw,422.959
+gve_top,setup_slack_ns,0.005138
 gve_top,synth_cells,22093
 gve_top,timed_endpoints,48735
-gve_top,wire_length_um,541557
+gve_top,wire_length_um,526651
 gve_top_eco,bench_beats_per_cycle,7.82
 gve_top_eco,bench_cycles,4004
 gve_top_eco,bench_first_beat_ns,695

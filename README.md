@@ -13,7 +13,7 @@ macros.
 ![Placed top level: the four slices along the south edge, the west leg with
 its four SRAMs, the bus channel and the notch](runs/pictures/gve_top_placed.png)
 
-The picture is the top after detailed placement (run `top-route-11`, commit `40a41c0`; `top-route-12` keeps its placement): slices in
+The picture is the top after detailed placement (run `top-route-11`, commit `40a41c0`; `top-route-12` to `top-route-14` keep its placement): slices in
 light blue, SRAMs in orange, standard cells in dark blue (the channel ports'
 buffers in the band under the slices), the notch in dark grey and the bus
 channel in light grey.
@@ -21,29 +21,30 @@ channel in light grey.
 **Status: revision A, fourth closure pass. Both levels of revision A are
 signed off; revision B's slice is not yet, and neither is revision B's top.**
 The slice passed sign-off on `slice-route-06` (`signoff-15`, commit
-`d9f32f8`: setup +15.4 ps, hold +7.5 ps). The top passed on `top-route-12`
-(`signoff-16`, flow commit `41c86d5`: 29 checks, setup +2.8 ps at SS, hold
-+2.6 ps at FF). Its route repair now aims each slice's clock later where the
-slice's channel inputs lack setup, read against sign-off's reference
-register: a channel input passes one band buffer and nothing else, so only
-the clock can give it slack, and its check carries the derate over both
-levels' clock paths (`runs/route-11.rst`). Open: flat timing misses setup by
-32.0 ps at SS, mostly because the slice's Liberty views leave out the derate
-over the slice's own paths (`write_timing_model` ignores
-`set_timing_derate`), which sign-off cannot see; the top's global route of
-`top-route-12` keeps 4 overflowing gcells in the strip over slice 0; fifty
-rounds of overflow removal cleared them (`top-route-13`, route report
-passes), but that layout missed setup by 28.9 ps on `vu_res_ready`, whose
-fan-out took three hold buffers from route repair, which still reads port
-paths against a reference register chosen before the SPEF is read, 13.3 ps
-early; the flow went back to ten rounds until that is fixed; the slice's utilization is 55.6% against 52% within 3
-points; revision B's slice fails sign-off on mutants alone (25 of 30, its
-one survivor changes only the accumulator write masks, which show at no
-port), and revision B's top on slack (`signoff-16b`: -132.8 ps, the
-slices' lane-valid outputs, which revision B's mask logic makes 237 ps
-later while the top is frozen). `make views` builds every hand-off view of both revisions
-(`doc/integration.rst`, section Hand-off views). The RTL is frozen (section
-RTL freeze).
+`d9f32f8`: setup +15.4 ps, hold +7.5 ps). The top passed on `top-route-14`
+(`signoff-17`, flow commit `64ed17f`: 29 checks, setup +5.1 ps at SS, hold +5.1 ps at FF), with no
+overflowing gcell in a macro channel (`make route-report` passes), and
+before it on `top-route-12` (`signoff-16`, `41c86d5`). The top's route
+repair aims each slice's clock later where the slice's channel inputs lack
+setup: a channel input passes one band buffer and nothing else, so only the
+clock can give it slack, and its check carries the derate over both levels'
+clock paths. The stages on extracted wires now read the SDC after the SPEF,
+so that the port budgets' reference register is the one sign-off chooses;
+chosen earlier, it stood 13.3 ps early and route repair over-fixed hold on
+`vu_res_ready` (`top-route-13`, -28.9 ps). The global route takes fifty rounds
+of overflow removal, which cleared the 4 gcells in the strip over slice 0
+(`runs/route-11.rst`). Open: flat timing misses setup at SS (-25.7 ps on
+`top-route-14`), mostly because the slice's Liberty views leave out the
+derate over the slice's own paths (`write_timing_model` ignores
+`set_timing_derate`), which sign-off cannot see; the slice's utilization is
+55.6% against 52% within 3 points; revision B's slice fails sign-off on
+mutants alone (25 of 30, its one survivor changes only the accumulator
+write masks, which show at no port), and revision B's top on slack
+(`signoff-16b`, on `top-route-12`: -132.8 ps, the slices' lane-valid
+outputs, which revision B's mask logic makes 237 ps later while the top is
+frozen). `make views` builds every hand-off view of both revisions
+(`doc/integration.rst`, section Hand-off views; written from `top-route-12`).
+The RTL is frozen (section RTL freeze).
 
 ## Targets and results
 
@@ -61,27 +62,27 @@ its final layout with extracted wires (`signoff-05`).
 | coverage | 90% of lines and branches | 100% and 100% at both levels (one exclusion at the top, with its reason) | `93846a4`, signoff-03 and its top run | met, in CI |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 19; slice 27 and 19 | `93846a4`, signoff-03 and its top run | met; survivors in `runs/bench-02.rst` |
 | slice size | about 26,000 cells | 32,925 at synthesis; 46,409 placed: 22,953 logic, 7,932 scan flops, 2,205 clock tree, 2,348 taps, 512 ties, 1,545 port buffers, 5,619 hold buffers (20 of them the hold ECO's), 3,295 other repair (`scripts/cell_kinds.tcl`) | `d9f32f8`, slice-route-06 | over the estimate, reported |
-| top size | about 14,000 cells of its own | 20,927 at synthesis; 38,742 placed: 13,555 logic, 7,343 scan flops, 1,007 clock tree, 4,311 taps, 2 ties, 4,855 port buffers, 2,679 hold buffers, 4,990 other repair (`make sizes`) | `41c86d5`, top-route-12 | over the estimate, reported |
+| top size | about 14,000 cells of its own | 20,927 at synthesis; 38,678 placed: 13,555 logic, 7,343 scan flops, 1,009 clock tree, 4,311 taps, 2 ties, 4,855 port buffers, 2,622 hold buffers, 4,981 other repair (`make sizes`) | `64ed17f`, top-route-14 | over the estimate, reported |
 | setup slack, slice | 0 at SS, both modes | +15.4 ps at SS (func) | `d9f32f8`, signoff-15 | met |
 | hold slack, slice | 0 at SS, TT and FF | +7.5 ps, after the hold ECO stage's 20 buffers (7 ps margin, for the top's flat timing) | `d9f32f8`, slice-route-06, signoff-15 | met |
-| setup and hold, top | 0 | setup +2.8 ps at SS (func, `vu_res_ready` into `u_resbuf`); the channel inputs +4.0 to +10.8 ps (from -18.5 on top-trial-16); hold +8.8 ps at SS, +5.4 ps at TT, +2.6 ps at FF | `41c86d5`, top-route-12, signoff-16 | met |
-| cross-level clock skew | within 5% of the period (47 ps) | 23.5 ps at SS (slice 2), 11.4 ps at FF (slice 0), on the final layouts with extracted wires | `41c86d5`, `make clock-report` on top-route-12 | met |
+| setup and hold, top | 0 | setup +5.1 ps at SS (func, `pc1_cmd_ready` into slice 0); the channel inputs +5.1 to +10.6 ps (from -18.5 on top-trial-16); hold +13.8 ps at SS, +11.9 ps at TT, +5.1 ps at FF | `64ed17f`, top-route-14, signoff-17 | met |
+| cross-level clock skew | within 5% of the period (47 ps) | 24.5 ps at SS (slice 3), 15.5 ps at FF (slice 1), on the final layouts with extracted wires | `64ed17f`, `make clock-report` on top-route-14 | met |
 | slice routing | no violation, no overflow | 0 overflow in the global routes and route repair's; detailed route and the hold ECO's route clean; no violation at a macro pin (`make route-report` reads route repair's global route, not the hold ECO's) | `d9f32f8`, slice-route-06 | met at route repair; open: the route report does not yet read the final stage's global route |
-| top routing | no violation, no overflow | global route: 4 overflowing gcells, all in the strip between `u_slice0` and `u_vecbuf/u_half1`, one track each; route repair's route afresh and the hold ECO's route clean; no violation at a macro pin (`make route-report`). With fifty rounds of overflow removal (`851b031`, top-route-13) no gcell in a channel overflowed and the route report passed, but that layout missed setup (top-trial-17: -28.9 ps, `vu_res_ready`), and the flow went back to ten rounds (`989a05f`) | `41c86d5`, top-route-12 (global route of top-route-11); `851b031`, top-route-13 | open: 4 gcells in a channel on the signed-off layout |
-| slice utilization | 52% | 55.6% routed, by `make targets` (slice-route-06, 5,619 hold buffers, most of them for the channel inputs' hold margin) | `41c86d5`, `make targets` on slice-route-06 | open: 0.6 points over the 3-point band |
-| top logic utilization | 54% | 52.5% routed, by `make targets` | `41c86d5`, `make targets` on top-route-12 | met |
+| top routing | no violation, no overflow | no overflowing gcell in a macro channel (the database keeps six stale congestion markers outside them, from rounds that the route's final rounds cleared); route repair's incremental route of 2,279 nets without overflow; detailed routes clean; no violation at a macro pin (`make route-report`). On top-route-12, with ten rounds of overflow removal, 4 gcells in the strip over slice 0 | `64ed17f`, top-route-14 | met |
+| slice utilization | 52% | 55.6% routed, by `make targets` (slice-route-06, 5,619 hold buffers, most of them for the channel inputs' hold margin) | `64ed17f`, `make targets` on slice-route-06 | open: 0.6 points over the 3-point band |
+| top logic utilization | 54% | 52.4% routed, by `make targets` | `64ed17f`, `make targets` on top-route-14 | met |
 | channels between slices | at most 12 um | 10.044 um | top-place-01 | met |
-| SLVT share | at most 25% of cells | 2.04% slice, 3.47% top | `41c86d5`, `make targets` on top-route-12 | met |
-| IR drop, sum of levels | at most 3% per rail | VDD 0.569% slice + 1.900% top = 2.468%; VSS 0.538% + 2.231% = 2.769%, fed from the bumps; estimates, since the SRAMs' power is only what their views state | `41c86d5`, `make targets` on top-route-12 (signoff-15 and signoff-16) | met |
+| SLVT share | at most 25% of cells | 2.04% slice, 4.33% top | `64ed17f`, `make targets` on top-route-14 | met |
+| IR drop, sum of levels | at most 3% per rail | VDD 0.569% slice + 1.900% top = 2.468%; VSS 0.538% + 2.231% = 2.769%, fed from the bumps; estimates, since the SRAMs' power is only what their views state | `64ed17f`, `make targets` on top-route-14 (signoff-15 and signoff-17) | met |
 | DRC and LVS, slice | clean | clean | `46194e4`, signoff-12 | met |
-| DRC and LVS, top | clean | lvs 7 of 7 items; drc 3 of 3 items on the deck's sample of windows | `41c86d5`, signoff-16 | met, DRC on a sample |
+| DRC and LVS, top | clean | lvs 7 of 7 items; drc 3 of 3 items on the deck's sample of windows | `64ed17f`, signoff-17 | met, DRC on a sample |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; recorded | `d9f32f8`, signoff-15 | met |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, slack, electrical, clocks, levels, routing, drc, lvs and ir among them; recorded | `41c86d5`, top-route-12, signoff-16 | met |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, slack, electrical, clocks, levels, routing, drc, lvs and ir among them; recorded. Also top-route-12 (`41c86d5`, signoff-16) | `64ed17f`, top-route-14, signoff-17 | met |
 | sign-off, revision B slice | SIGNOFF PASS, at most 250 cells added and moved | SIGNOFF FAIL on mutants alone: 25 of 30 caught (83.3%, at least 85%); the one revision B survivor changes only the accumulator write masks, which show at no port and which sign-off's bench may not watch (the own bench kills it); 28 checks pass, slack (setup +0.9 ps, hold +7.5 ps), frozen and equivalence among them; 100 added, 0 moved; recorded | `7140d19`, eco-03, signoff-15b | open |
 | sign-off, revision B top | SIGNOFF PASS, nothing of the top's own changed | SIGNOFF FAIL on slack: setup -132.8 ps at SS on the slices' `res_lane_valid` outputs into `u_tree` (14 endpoints), which revision B's slice puts 237 ps later than revision A's; levels open on the revision B slice; 28 checks pass, frozen (0 cells changed), bench, equivalence, drc, lvs and ir among them; hold +2.6 ps; recorded | `41c86d5`, top-route-12 with revision B's slices, signoff-16b | open |
-| flat timing across the hierarchy | 0 | with sign-off's SDC of each mode and corner: setup -32.0 ps at SS (func; the core reset into `u_slice3/u_sched0/cmd_valid`; then the channel inputs into `u_slice0`'s scheduler clock gates, -14.6 ps), TNS -279.7 ps; +178.8 ps at FF; hold +8.8 ps at SS and +2.6 ps at FF; shift met in both corners. The slice's Liberty views leave out the derate over the slice's own paths, 18.6 ps on the worst channel input | `41c86d5` with the flat check of this commit, `make flat-sta` on top-route-12 | open |
-| scan shift through every chain | every chain shifts | every chain of both levels shifts with no mismatch on the final netlists | `46194e4`, `make scan-sim` in signoff-12 | met |
-| four-state simulation | no control output unknown after reset | no control output unknown after reset, on the RTL and on the synthesized netlists (`make xcheck`) | `46194e4`, signoff-12 | met |
+| flat timing across the hierarchy | 0 | with sign-off's SDC of each mode and corner: setup -25.7 ps at SS (func; `u_split`'s segment data into slice 3), TNS -490.9 ps; +190.0 ps at FF; hold +9.8 ps at SS and +4.8 ps at FF; shift met in both corners. The slice's Liberty views leave out the derate over the slice's own paths (18.6 ps on the worst channel input of top-route-12) | `64ed17f`, `make flat-sta` on top-route-14 | open |
+| scan shift through every chain | every chain shifts | every chain of both levels shifts with no mismatch on the final netlists (2 chains in the slice, 9 at the top) | `64ed17f`, `make scan-sim` on top-route-14 | met |
+| four-state simulation | no control output unknown after reset | no control output unknown after reset, on the RTL and on the synthesized netlists (`make xcheck`) | `64ed17f`, on top-route-14's build | met |
 | outline | about 478 x 222 um | 534.006 x 264.924 um, with a 12-row port band under the slices | `f24400e`, top-route-04 | larger: the slice is 123.9 x 148.2 um |
 
 ## RTL freeze
