@@ -33,7 +33,10 @@ so that the port budgets' reference register is the one sign-off chooses;
 chosen earlier, it stood 13.3 ps early and route repair over-fixed hold on
 `vu_res_ready` (`top-route-13`, -28.9 ps). The global route takes fifty rounds
 of overflow removal, which cleared the 4 gcells in the strip over slice 0
-(`runs/route-11.rst`). Open: flat timing misses setup at SS (-25.7 ps on
+(`runs/route-11.rst`). `top-route-14`'s route repair and timing ECO ran in a
+separate worktree with the committed scripts, and no `make signoff` from a
+clean checkout has run on this commit; since the stage driver changed, make
+rebuilds both levels. Open: flat timing misses setup at SS (-25.7 ps on
 `top-route-14`), mostly because the slice's Liberty views leave out the
 derate over the slice's own paths (`write_timing_model` ignores
 `set_timing_derate`), which sign-off cannot see; the slice's utilization is
