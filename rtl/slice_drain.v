@@ -188,7 +188,10 @@ module slice_drain (
         end
     end
 
-    always @(posedge clk) begin
+    // One register for each lane-valid output, kept apart although all eight
+    // hold the same value here, so that revision B sets the lanes of a tile's
+    // last group at the registers' inputs and the outputs keep these arcs.
+    (* keep *) always @(posedge clk) begin
         if (!local_rst_n) begin
             res_lane_valid <= 8'h00;
         end else begin
