@@ -9,6 +9,7 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 
 [power]
+corner = "SS"
 macro_mw.fakeram_256x128 = 6.0
 
 [[timing.clock]]
