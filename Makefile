@@ -149,7 +149,7 @@ $(eval $(call extract_rules,gve_slice))
 $(eval $(call stage_rules,gve_slice,timing_eco,lib/timing_eco,build/gve_slice/route_repair.odb,build/gve_slice/route_repair.spef flow/lib/net_names.tcl))
 build/gve_slice/stamps/timing_eco.stamp: build/gve_slice/route_repair.spef
 # Hold buffers for the misses that flavour swaps leave, placed and routed on the routed slice
-$(eval $(call stage_rules,gve_slice,hold_eco,lib/hold_eco,build/gve_slice/timing_eco.odb,flow/lib/net_names.tcl flow/lib/extract.tcl flow/lib/hold_route.tcl flow/lib/hold_cuts.tcl))
+$(eval $(call stage_rules,gve_slice,hold_eco,lib/hold_eco,build/gve_slice/timing_eco.odb,flow/lib/net_names.tcl flow/lib/extract.tcl flow/lib/hold_route.tcl))
 $(eval $(call stage_rules,gve_slice,final,lib/final,build/gve_slice/hold_eco.odb,flow/lib/net_names.tcl))
 $(eval $(call gds_rules,gve_slice,$(SLICE_CELL_LEFS),$(CELL_GDS)))
 # The top is built on views of the routed slice, extracted from its final layout

@@ -147,6 +147,7 @@ if {[info exists block_lefs]} {
 set_thread_count $flow_threads
 read_libraries $corner
 read_db $database
+apply_cut_resistances
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 # The slice is measured as the top sees it, through its timing views: from its clock pin, with no

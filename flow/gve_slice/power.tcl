@@ -12,9 +12,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The M5 straps stand 2.7 um apart. At 5.4 um, sign-off read 1.19% of static drop on VDD and 1.40% on
-# VSS, mostly along the M1 and M2 rails between straps, against the slice's share of 0.6%.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# The M5 straps stand 2.16 um apart. At 5.4 um, sign-off read 1.19% of static drop on VDD and 1.40% on
+# VSS at TT, mostly along the M1 and M2 rails between straps, against the slice's share of 0.6%; at
+# 2.7 um, 0.569% and 0.538% at TT, which the SS corner's 11% higher currents at 0.63 V make about 0.70%.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -40,28 +40,6 @@ proc routed_net_state {} {
 # 18 to 58 ps earlier at FF than that estimate had put them. The routed layout is extracted here, and
 # the trunks and the top's trees get further pad buffers, by the same choice as at global route; the
 # repair and the incremental route below then take them in.
-# Cut resistances
-# The technology LEF gives the cuts no resistance, so extraction counts vias as shorts. Sign-off's
-# extraction sets each cut layer's resistance from the kit's RC table first; so does this stage, and
-# the database keeps the values for the stages after it.
-set stream [open $flow_platform/setRC.tcl]
-set cut_count 0
-foreach line [split [read $stream] \n] {
-    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohms]} {
-        set layer [[ord::get_db_tech] findLayer $cut]
-        if {$layer eq "NULL"} {
-            error "route repair: no cut layer $cut in the technology"
-        }
-        $layer setResistance [expr {$kohms * 1000.0}]
-        incr cut_count
-    }
-}
-close $stream
-if {$cut_count == 0} {
-    error "route repair: no cut resistance in $flow_platform/setRC.tcl"
-}
-puts "route repair: $cut_count cut layers given their resistance"
-
 # Extract in a session of its own
 # extract_parasitics drops the router's patches from the database (see the extraction stage), and
 # the incremental route below keeps most of the routed wires: a first trial that extracted in this

@@ -48,7 +48,7 @@ $(eval $(call extract_rules,gve_top))
 $(eval $(call stage_rules,gve_top,timing_eco,lib/timing_eco,build/gve_top/route_repair.odb,$(gve_top_VIEWS) build/gve_top/route_repair.spef flow/lib/net_names.tcl))
 build/gve_top/stamps/timing_eco.stamp: build/gve_top/route_repair.spef
 # Hold buffers for the misses that flavour swaps leave, as on the slice
-$(eval $(call stage_rules,gve_top,hold_eco,lib/hold_eco,build/gve_top/timing_eco.odb,$(gve_top_VIEWS) flow/lib/net_names.tcl flow/lib/extract.tcl flow/lib/hold_route.tcl flow/lib/hold_cuts.tcl))
+$(eval $(call stage_rules,gve_top,hold_eco,lib/hold_eco,build/gve_top/timing_eco.odb,$(gve_top_VIEWS) flow/lib/net_names.tcl flow/lib/extract.tcl flow/lib/hold_route.tcl))
 $(eval $(call stage_rules,gve_top,final,lib/final,build/gve_top/hold_eco.odb,$(gve_top_VIEWS) flow/lib/net_names.tcl))
 TOP_LEFS := $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x128.lef $(GVE_SLICE_VIEWS)/gve_slice.lef
 $(eval $(call gds_rules,gve_top,$(TOP_LEFS),$(CELL_GDS) build/gve_slice/final.gds))

@@ -17,34 +17,17 @@ set max_rounds 3
 # The kit's delay cells (HB*xp67) fall under the *xp* bar of DONT_USE
 set hold_buffer BUFx2_ASAP7_75t_R
 
-# Cut resistances from the kit's RC table
-source flow/lib/hold_cuts.tcl
-
 # Extract in a session of its own
 # extract_parasitics drops the router's patches from the database (see the extraction stage), so a
-# copy is extracted by the extraction stage's script in a child session. The technology LEF gives the
-# cuts no resistance, and sign-off's extraction sets each from the kit's RC table; the copy gets the
-# same values, and this stage's layout keeps those it had. COPY, when given, is such a copy written
-# by the route's own session.
+# copy is extracted by the extraction stage's script in a child session, with the cut resistances
+# that every stage sets (apply_cut_resistances). COPY, when given, is such a copy written by the
+# route's own session.
 proc read_extracted {label {copy ""}} {
     global block stage work flow_threads
     set spef $work/${stage}_$label.spef
     if {$copy eq ""} {
-        set tech [ord::get_db_tech]
-        set kept {}
-        dict for {cut ohms} [cut_resistances] {
-            set layer [$tech findLayer $cut]
-            if {$layer eq "NULL"} {
-                error "hold eco: no cut layer $cut in the technology"
-            }
-            dict set kept $cut [$layer getResistance]
-            $layer setResistance $ohms
-        }
         set odb $work/${stage}_$label.odb
         write_db $odb
-        dict for {cut ohms} $kept {
-            [$tech findLayer $cut] setResistance $ohms
-        }
     } else {
         set odb $copy
     }

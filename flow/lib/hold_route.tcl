@@ -2,10 +2,7 @@
 #
 # The hold ECO stage (flow/lib/hold_eco.tcl) runs this through the stage driver with INPUT its layout
 # after the incremental global route and OUTPUT the routed layout. DRC_REPORT names the router's
-# marker report. A second copy, RC_OUTPUT, gets the cut resistances of the kit's RC table for the
-# stage's extraction, so that OUTPUT keeps the technology as it was.
-
-source flow/lib/hold_cuts.tcl
+# marker report. A second copy, RC_OUTPUT, is written for the stage's extraction.
 
 detailed_route -output_drc $::env(DRC_REPORT) -droute_end_iter 19 -save_guide_updates -verbose 1
 
@@ -23,17 +20,4 @@ if {[llength $open_nets]} {
     error "hold route: [llength $open_nets] nets have no wires after detailed routing, [lrange $open_nets 0 9]"
 }
 
-set tech [ord::get_db_tech]
-set kept {}
-dict for {cut ohms} [cut_resistances] {
-    set layer [$tech findLayer $cut]
-    if {$layer eq "NULL"} {
-        error "hold route: no cut layer $cut in the technology"
-    }
-    dict set kept $cut [$layer getResistance]
-    $layer setResistance $ohms
-}
 write_db $::env(RC_OUTPUT)
-dict for {cut ohms} $kept {
-    [$tech findLayer $cut] setResistance $ohms
-}

@@ -16,6 +16,8 @@
 #                                     platform's global-route adjustment
 #   apply_dont_use                    cells barred in placement, and L and SL until repair_timing
 #   allow_repair_flavors              lift the L and SL bar, except on flops and clock gates
+#   cut_resistances                   each cut layer's resistance in ohms, from the kit's RC table
+#   apply_cut_resistances             give the loaded technology's cut layers those resistances (OpenROAD)
 
 set flow_platform $::env(FLOW_HOME)/platforms/asap7
 set flow_lib_dir $flow_platform/lib/NLDM
@@ -170,4 +172,36 @@ proc allow_repair_flavors {} {
             set_dont_use $cells
         }
     }
+}
+
+# Cut resistances from the kit's RC table
+# The technology LEF gives the cut layers no resistance, so an extraction of the database as it stands
+# counts every via as a short. Sign-off's extraction sets each cut layer from the kit's RC table; every
+# stage and every script that extracts sets the same values first (apply_cut_resistances), and each
+# stage's database keeps them.
+proc cut_resistances {} {
+    set stream [open $::flow_platform/setRC.tcl]
+    set cuts {}
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kohms]} {
+            dict set cuts $cut [expr {$kohms * 1000.0}]
+        }
+    }
+    close $stream
+    if {![dict size $cuts]} {
+        error "cut resistances: none in $::flow_platform/setRC.tcl"
+    }
+    return $cuts
+}
+
+proc apply_cut_resistances {} {
+    set tech [ord::get_db_tech]
+    dict for {cut ohms} [cut_resistances] {
+        set layer [$tech findLayer $cut]
+        if {$layer eq "NULL"} {
+            error "cut resistances: no cut layer $cut in the technology"
+        }
+        $layer setResistance $ohms
+    }
+    return [dict size [cut_resistances]]
 }

@@ -34,6 +34,8 @@ if {[file extension $::env(INPUT)] eq ".v"} {
     read_libraries $corner
     read_db $::env(INPUT)
 }
+# Vias are extracted with the kit's cut resistances, in every stage
+apply_cut_resistances
 if {[info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW)} {
     set timing_view 1
 }
