@@ -64,18 +64,26 @@ index 64df15d..e996a6e 100644
      // Drop the bulk data once the tile is checked
      function void release_contents();
 diff --git a/rtl/gve_slice.v b/rtl/gve_slice.v
-index edfce18..0677f17 100644
+index edfce18..5e0c702 100644
 --- a/rtl/gve_slice.v
 +++ b/rtl/gve_slice.v
-@@ -58,6 +58,7 @@ module gve_slice #(
+@@ -58,6 +58,9 @@ module gve_slice #(
      wire [13:0]  desc_groups;
      wire [9:0]   desc_chunks;
      wire [27:0]  desc_row_base;
 +    wire [5:0]   desc_rows_low;
++    wire         tile_sent;
++    wire         tile_sent_slot;
      wire [5:0]   tfaw;
      wire [3:0]   trrd;
      wire [2:0]   tccds;
-@@ -138,6 +139,7 @@ module gve_slice #(
+@@ -134,10 +137,13 @@ module gve_slice #(
+         .cfg_tmac      (cfg_tmac),
+         .retire0       (retire0),
+         .retire1       (retire1),
++        .tile_sent     (tile_sent),
++        .tile_sent_slot (tile_sent_slot),
+         .desc_valid    (desc_valid),
          .desc_groups   (desc_groups),
          .desc_chunks   (desc_chunks),
          .desc_row_base (desc_row_base),
@@ -83,7 +91,7 @@ index edfce18..0677f17 100644
          .tfaw          (tfaw),
          .trrd          (trrd),
          .tccds         (tccds),
-@@ -287,6 +289,7 @@ module gve_slice #(
+@@ -287,6 +293,7 @@ module gve_slice #(
          .beat_address       (beat_address0),
          .beat_last          (beat_last0),
          .beat_tile_last     (beat_tile_last0),
@@ -91,7 +99,7 @@ index edfce18..0677f17 100644
          .complete_valid     (complete0_valid),
          .complete_data      (complete0_data),
          .complete_address   (complete0_address),
-@@ -305,6 +308,7 @@ module gve_slice #(
+@@ -305,6 +312,7 @@ module gve_slice #(
          .beat_address       (beat_address1),
          .beat_last          (beat_last1),
          .beat_tile_last     (beat_tile_last1),
@@ -99,16 +107,18 @@ index edfce18..0677f17 100644
          .complete_valid     (complete1_valid),
          .complete_data      (complete1_data),
          .complete_address   (complete1_address),
-@@ -323,6 +327,7 @@ module gve_slice #(
+@@ -323,6 +331,9 @@ module gve_slice #(
          .complete1_data      (complete1_data),
          .complete1_address   (complete1_address),
          .complete1_tile_last (complete1_tile_last),
 +        .desc_rows_low       (desc_rows_low),
++        .tile_sent           (tile_sent),
++        .tile_sent_slot      (tile_sent_slot),
          .combine_count       (combine_count),
          .credit_limit        (credit_limit),
          .res_valid           (res_valid),
 diff --git a/rtl/slice_accum.v b/rtl/slice_accum.v
-index 330e476..f3b3b0c 100644
+index 330e476..1c2e9df 100644
 --- a/rtl/slice_accum.v
 +++ b/rtl/slice_accum.v
 @@ -19,6 +19,9 @@ module slice_accum (
@@ -147,8 +157,8 @@ index 330e476..f3b3b0c 100644
  
 +    // Tiles reach the accumulator in the order of their descriptor slots, so
 +    // a pointer that turns at each tile's last write finds the tile's low row
-+    // bits. The top starts a tile only when its result half is free, so a
-+    // slot is not refilled before its tile has left the drain.
++    // bits. The control refills a slot only once its tile's last group has
++    // been sent.
 +    assign tile_end = sum_valid & sum_last & sum_tile_last;
 +
 +    always @(posedge clk) begin
@@ -175,10 +185,19 @@ index 330e476..f3b3b0c 100644
      genvar macro;
      generate
 diff --git a/rtl/slice_ctrl.v b/rtl/slice_ctrl.v
-index 80677e4..7561a7b 100644
+index 80677e4..c11c288 100644
 --- a/rtl/slice_ctrl.v
 +++ b/rtl/slice_ctrl.v
-@@ -26,6 +26,7 @@ module slice_ctrl (
+@@ -21,11 +21,16 @@ module slice_ctrl (
+     input             retire0,
+     input             retire1,
+ 
++    // tile whose last group has been sent, and its slot
++    input             tile_sent,
++    input             tile_sent_slot,
++
+     // descriptor slots
+     output reg [1:0]  desc_valid,
      output reg [13:0] desc_groups,
      output reg [9:0]  desc_chunks,
      output reg [27:0] desc_row_base,
@@ -186,7 +205,7 @@ index 80677e4..7561a7b 100644
  
      // DRAM timing in force
      output reg [5:0]  tfaw,
-@@ -72,9 +73,7 @@ module slice_ctrl (
+@@ -72,12 +77,14 @@ module slice_ctrl (
      reg [4:0]  slot_tmac  [0:1];
      reg [6:0]  wait_count;
  
@@ -194,10 +213,40 @@ index 80677e4..7561a7b 100644
 -    // are kept although nothing in revision A reads them.
 -    (* keep *) reg [2:0] rows_low [0:1];
 +    reg [2:0]  rows_low   [0:1];
++
++    reg  [1:0] held;
  
      wire       accept;
      wire [1:0] release_slot;
-@@ -160,6 +159,8 @@ module slice_ctrl (
++    wire [1:0] sent_slot;
++    wire [1:0] held_next;
+     wire [1:0] valid_next;
+     wire [1:0] free_next;
+ 
+@@ -112,7 +119,12 @@ module slice_ctrl (
+     assign release_slot = retired0 & retired1;
+ 
+     assign valid_next = (desc_valid & ~release_slot) | ({2{accept}} & (fill_slot ? 2'b10 : 2'b01));
+-    assign free_next  = ~valid_next;
++
++    // hold a retired slot until its tile's last group has been sent
++    // The accumulators and the drain read the slot's low row bits until then.
++    assign sent_slot = {2{tile_sent}} & (tile_sent_slot ? 2'b10 : 2'b01);
++    assign held_next = (held | release_slot) & ~sent_slot;
++    assign free_next = ~valid_next & ~held_next;
+ 
+     // A descriptor taken now is seen one cycle late, so while tile_ready is
+     // high the next cycle is offered only if a second slot is free.
+@@ -153,13 +165,17 @@ module slice_ctrl (
+     always @(posedge clk) begin
+         if (!local_rst_n) begin
+             desc_valid <= 2'b00;
++            held       <= 2'b00;
+             fill_slot  <= 1'b0;
+         end else begin
+             desc_valid <= valid_next;
++            held       <= held_next;
+             fill_slot  <= fill_slot ^ accept;
          end
      end
  
@@ -206,30 +255,46 @@ index 80677e4..7561a7b 100644
      // collect retirements, which come in slot order from each scheduler
      always @(posedge clk) begin
          if (!local_rst_n) begin
+@@ -213,4 +229,20 @@ module slice_ctrl (
+         end
+     end
+ 
++    // arm the checks
++    wire checks_armed;
++
++    gve_check_arm u_check_arm (
++        .clk   (clk),
++        .rst_n (local_rst_n),
++        .armed (checks_armed)
++    );
++
++    // send a tile's last group only after both schedulers have retired it
++    always @(posedge clk) begin
++        if (local_rst_n && checks_armed && tile_sent) begin
++            assert (((held | release_slot) & sent_slot) != 2'b00);
++        end
++    end
++
+ endmodule
 diff --git a/rtl/slice_drain.v b/rtl/slice_drain.v
-index 186ffe4..d7b0842 100644
+index 130ad92..d804a2c 100644
 --- a/rtl/slice_drain.v
 +++ b/rtl/slice_drain.v
-@@ -15,6 +15,9 @@ module slice_drain (
+@@ -15,6 +15,13 @@ module slice_drain (
      input      [5:0]   complete1_address,
      input              complete1_tile_last,
  
 +    // low row bits of both descriptor slots
 +    input      [5:0]   desc_rows_low,
 +
++    // tile whose last group has been sent, and its slot
++    output             tile_sent,
++    output             tile_sent_slot,
++
      // reservations seen by the schedulers
      output reg [2:0]   combine_count,
      output reg [2:0]   credit_limit,
-@@ -22,7 +25,7 @@ module slice_drain (
-     // result port
-     output reg         res_valid,
-     output reg [255:0] res_data,
--    output reg [7:0]   res_lane_valid,
-+    output     [7:0]   res_lane_valid,
-     output reg [5:0]   res_group,
-     input              res_credit
- );
-@@ -44,11 +47,9 @@ module slice_drain (
+@@ -44,11 +51,8 @@ module slice_drain (
  
      reg          credit_q;
      reg  [2:0]   results_sent;
@@ -239,12 +304,11 @@ index 186ffe4..d7b0842 100644
 -    // revision A reads it.
 -    (* keep *) reg result_tile_last;
 +    reg          result_tile_last;
-+    reg  [7:0]   result_lanes;
 +    reg          result_slot;
  
      wire         held0;
      wire         held1;
-@@ -63,6 +64,9 @@ module slice_drain (
+@@ -63,6 +67,9 @@ module slice_drain (
      wire [6:0]   tag1;
      wire [255:0] total;
      wire         result_clk;
@@ -254,7 +318,7 @@ index 186ffe4..d7b0842 100644
  
      wire [255:0] entry0_data [0:ENTRIES];
      wire [255:0] entry1_data [0:ENTRIES];
-@@ -171,15 +175,14 @@ module slice_drain (
+@@ -171,15 +178,14 @@ module slice_drain (
          .gated_clk (result_clk)
      );
  
@@ -272,22 +336,17 @@ index 186ffe4..d7b0842 100644
      always @(posedge clk) begin
          if (!port_rst_n) begin
              res_valid <= 1'b0;
-@@ -190,12 +193,38 @@ module slice_drain (
- 
-     always @(posedge clk) begin
-         if (!local_rst_n) begin
--            res_lane_valid <= 8'h00;
-+            result_lanes <= 8'h00;
-         end else begin
--            res_lane_valid <= 8'hff;
-+            result_lanes <= 8'hff;
+@@ -188,17 +194,45 @@ module slice_drain (
          end
      end
  
-+    // The lanes of a tile's last group are cleared after the result
-+    // register, on the one net per lane that leads to each output, so that
-+    // the ECO adds no flop there. The slot pointer follows the tiles as the
-+    // accumulators' pointers do, and turns once the last group has been sent.
+-    // One register for each lane-valid output, kept apart although all eight
+-    // hold the same value here, so that revision B sets the lanes of a tile's
+-    // last group at the registers' inputs and the outputs keep these arcs.
++    // find the slot of the combined result
++    // The slot pointer follows the tiles in descriptor order and turns as a
++    // tile's last group is sent, so a result combined in that same cycle
++    // already belongs to the next slot.
 +    assign result_tile_end = res_valid & result_tile_last;
 +
 +    always @(posedge clk) begin
@@ -298,7 +357,7 @@ index 186ffe4..d7b0842 100644
 +        end
 +    end
 +
-+    assign rows_low = result_slot ? desc_rows_low[5:3] : desc_rows_low[2:0];
++    assign rows_low = (result_slot ^ result_tile_end) ? desc_rows_low[5:3] : desc_rows_low[2:0];
 +
 +    // keep the lanes below the row count
 +    generate
@@ -307,8 +366,23 @@ index 186ffe4..d7b0842 100644
 +        end
 +    endgenerate
 +
-+    // clear the others in the tile's last group
-+    assign res_lane_valid = result_lanes & (lane_kept | {8{~result_tile_end}});
++    // load the lane-valid bits with the result
++    // The bits are set at the registers' inputs, so the outputs keep the
++    // register-driven arcs of revision A. A tile's last group clears the
++    // lanes from its row count up.
+     (* keep *) always @(posedge clk) begin
+         if (!local_rst_n) begin
+             res_lane_valid <= 8'h00;
+-        end else begin
+-            res_lane_valid <= 8'hff;
++        end else if (combine) begin
++            res_lane_valid <= lane_kept | {8{~tag0[0]}};
+         end
+     end
+ 
++    // report each tile's last group as it leaves
++    assign tile_sent = result_tile_end;
++    assign tile_sent_slot = result_slot;
 +
      // count combines and returned credits
      always @(posedge clk) begin

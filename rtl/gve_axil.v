@@ -3,6 +3,7 @@
 module gve_axil (
     input             clk,
     input             rst_n,
+    input             port_rst_n,
     input             scan_en,
 
     input             axi_awvalid,
@@ -178,23 +179,13 @@ module gve_axil (
             write_address_held <= 1'b0;
             write_data_held <= 1'b0;
             read_address_held <= 1'b0;
-            axi_awready <= 1'b0;
-            axi_wready <= 1'b0;
-            axi_bvalid <= 1'b0;
             axi_bresp <= RESP_OKAY;
-            axi_arready <= 1'b0;
-            axi_rvalid <= 1'b0;
             axi_rresp <= RESP_OKAY;
             axi_rdata <= 32'd0;
         end else begin
             write_address_held <= write_address_held_next;
             write_data_held <= write_data_held_next;
             read_address_held <= read_address_held_next;
-            axi_awready <= ~write_address_held_next & ~write_response_next;
-            axi_wready <= ~write_data_held_next & ~write_response_next;
-            axi_bvalid <= write_response_next;
-            axi_arready <= ~read_address_held_next & ~read_response_next;
-            axi_rvalid <= read_response_next;
             if (write_go) begin
                 axi_bresp <= write_hole ? RESP_DECERR : RESP_OKAY;
             end
@@ -202,6 +193,23 @@ module gve_axil (
                 axi_rdata <= read_value;
                 axi_rresp <= read_hole ? RESP_DECERR : RESP_OKAY;
             end
+        end
+    end
+
+    // drop the handshakes as the register file enters reset
+    always @(posedge clk) begin
+        if (!port_rst_n) begin
+            axi_awready <= 1'b0;
+            axi_wready <= 1'b0;
+            axi_bvalid <= 1'b0;
+            axi_arready <= 1'b0;
+            axi_rvalid <= 1'b0;
+        end else begin
+            axi_awready <= ~write_address_held_next & ~write_response_next;
+            axi_wready <= ~write_data_held_next & ~write_response_next;
+            axi_bvalid <= write_response_next;
+            axi_arready <= ~read_address_held_next & ~read_response_next;
+            axi_rvalid <= read_response_next;
         end
     end
 

@@ -6,8 +6,11 @@ module gve_clkrst (
     input  rst_n,
     input  rst_axi_n,
     input  test_mode,
+    output rst_slice_n,
     output rst_core_n,
+    output rst_core_port_n,
     output rst_axi_sync_n,
+    output rst_axi_port_n,
     output axi_phase,
     output axi_phase_next
 );
@@ -17,26 +20,33 @@ module gve_clkrst (
     reg phase;
 
     // core reset synchronizer
+    // The slices register the synchronized reset at their boundary, so they
+    // enter reset with the top's core logic.
     gve_reset_sync u_core_reset (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .test_mode  (test_mode),
-        .rst_sync_n (rst_core_n)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_mode   (test_mode),
+        .rst_sync_n  (rst_slice_n),
+        .rst_local_n (rst_core_n),
+        .rst_port_n  (rst_core_port_n)
     );
 
     // AXI reset synchronizer
     gve_reset_sync u_axi_reset (
-        .clk        (axi_clk),
-        .rst_n      (rst_axi_n),
-        .test_mode  (test_mode),
-        .rst_sync_n (rst_axi_sync_n)
+        .clk         (axi_clk),
+        .rst_n       (rst_axi_n),
+        .test_mode   (test_mode),
+        .rst_sync_n  (),
+        .rst_local_n (rst_axi_sync_n),
+        .rst_port_n  (rst_axi_port_n)
     );
 
     // toggle on every axi_clk edge
-    // The toggle belongs to the core domain, so it is cleared by the core reset
-    // and an AXI reset alone leaves the phase running.
+    // The phase carries done events to the AXI domain, so only the AXI reset
+    // stops it: a core reset leaves it running, and an event owed from before
+    // that reset is still counted exactly once.
     always @(posedge axi_clk) begin
-        if (!rst_core_n) begin
+        if (!rst_axi_sync_n) begin
             axi_toggle <= 1'b0;
         end else begin
             axi_toggle <= ~axi_toggle;
@@ -47,7 +57,7 @@ module gve_clkrst (
     // The toggle changed at the last axi_clk edge exactly when the next core
     // cycle ends on the following axi_clk edge.
     always @(posedge clk) begin
-        if (!rst_core_n) begin
+        if (!rst_axi_sync_n) begin
             toggle_seen <= 1'b0;
             phase <= 1'b0;
         end else begin

@@ -293,34 +293,38 @@ module gve_ctrl (
         end
     end
 
-    // pop the head and report finished tiles
-    // A done event stays on core_done until a cycle with axi_phase high has
-    // ended, so the AXI domain counts it exactly once. Events met while the
-    // AXI domain is in reset are dropped with its counters.
-    wire done_sent = core_done & axi_phase;
-    wire [1:0] done_owed_next = done_owed + {1'b0, tile_done} - {1'b0, done_sent};
+    // pop the head and track the tiles in the core
     wire [2:0] tiles_next = tiles_in_core + {2'd0, take} - {2'd0, tile_done};
 
     always @(posedge clk) begin
         if (!rst_n) begin
             core_pop <= 1'b0;
-            core_done <= 1'b0;
             core_busy <= 1'b0;
             core_results <= 1'b0;
-            done_owed <= 2'd0;
             tiles_in_core <= 3'd0;
         end else begin
             core_pop <= axi_phase_next & want_take;
             tiles_in_core <= tiles_next;
             core_busy <= tiles_next != 3'd0;
             core_results <= results_waiting;
-            if (!axi_rst_n) begin
-                done_owed <= 2'd0;
-                core_done <= 1'b0;
-            end else begin
-                done_owed <= done_owed_next;
-                core_done <= done_owed_next != 2'd0;
-            end
+        end
+    end
+
+    // report finished tiles
+    // A done event stays on core_done until a cycle with axi_phase high has
+    // ended, so the AXI domain counts it exactly once. Only the AXI reset
+    // clears the events owed, since they belong to its counter: a tile whose
+    // last result left just before a core reset is still counted.
+    wire done_sent = core_done & axi_phase;
+    wire [1:0] done_owed_next = done_owed + {1'b0, tile_done} - {1'b0, done_sent};
+
+    always @(posedge clk) begin
+        if (!axi_rst_n) begin
+            done_owed <= 2'd0;
+            core_done <= 1'b0;
+        end else begin
+            done_owed <= done_owed_next;
+            core_done <= done_owed_next != 2'd0;
         end
     end
 

@@ -3,6 +3,7 @@
 module gve_resbuf (
     input              clk,
     input              rst_n,
+    input              port_rst_n,
     input              scan_en,
 
     input              info_write,
@@ -169,15 +170,19 @@ module gve_resbuf (
     wire spare_offer = pending & (spare_valid | vu_res_valid);
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!port_rst_n) begin
             vu_res_valid <= 1'b0;
+        end else if (output_free) begin
+            vu_res_valid <= spare_valid | pending;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
             vu_res_lane_valid <= 8'd0;
             output_last <= 1'b0;
             spare_valid <= 1'b0;
         end else begin
-            if (output_free) begin
-                vu_res_valid <= spare_valid | pending;
-            end
             if (load_output) begin
                 vu_res_lane_valid <= spare_valid ? spare_lanes : pending_lanes;
                 output_last <= spare_valid ? spare_last : pending_last;

@@ -93,8 +93,11 @@ module gve_top (
     output [1:0]    axi_rresp
 );
 
+    wire          rst_slice_n;
     wire          rst_core_n;
+    wire          rst_core_port_n;
     wire          rst_axi_sync_n;
+    wire          rst_axi_port_n;
     wire          axi_phase;
     wire          axi_phase_next;
 
@@ -177,21 +180,25 @@ module gve_top (
 
     // resets and AXI phase
     gve_clkrst u_clkrst (
-        .clk            (clk),
-        .axi_clk        (axi_clk),
-        .rst_n          (rst_n),
-        .rst_axi_n      (rst_axi_n),
-        .test_mode      (test_mode),
-        .rst_core_n     (rst_core_n),
-        .rst_axi_sync_n (rst_axi_sync_n),
-        .axi_phase      (axi_phase),
-        .axi_phase_next (axi_phase_next)
+        .clk             (clk),
+        .axi_clk         (axi_clk),
+        .rst_n           (rst_n),
+        .rst_axi_n       (rst_axi_n),
+        .test_mode       (test_mode),
+        .rst_slice_n     (rst_slice_n),
+        .rst_core_n      (rst_core_n),
+        .rst_core_port_n (rst_core_port_n),
+        .rst_axi_sync_n  (rst_axi_sync_n),
+        .rst_axi_port_n  (rst_axi_port_n),
+        .axi_phase       (axi_phase),
+        .axi_phase_next  (axi_phase_next)
     );
 
     // AXI4-Lite registers and descriptor queue
     gve_axil u_axil (
         .clk           (axi_clk),
         .rst_n         (rst_axi_sync_n),
+        .port_rst_n    (rst_axi_port_n),
         .scan_en       (scan_en),
         .axi_awvalid   (axi_awvalid),
         .axi_awready   (axi_awready),
@@ -290,6 +297,7 @@ module gve_top (
     gve_vecbuf u_vecbuf (
         .clk            (clk),
         .rst_n          (rst_core_n),
+        .port_rst_n     (rst_core_port_n),
         .vu_vec_valid   (vu_vec_valid),
         .vu_vec_ready   (vu_vec_ready),
         .vu_vec_data    (vu_vec_data),
@@ -354,6 +362,7 @@ module gve_top (
     gve_resbuf u_resbuf (
         .clk               (clk),
         .rst_n             (rst_core_n),
+        .port_rst_n        (rst_core_port_n),
         .scan_en           (scan_en),
         .info_write        (info_write),
         .info_half         (info_half),
@@ -375,7 +384,7 @@ module gve_top (
     // channel 0
     gve_slice u_slice0 (
         .clk             (clk),
-        .rst_n           (rst_core_n),
+        .rst_n           (rst_slice_n),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         (scan_in[1:0]),
@@ -417,7 +426,7 @@ module gve_top (
     // channel 1
     gve_slice u_slice1 (
         .clk             (clk),
-        .rst_n           (rst_core_n),
+        .rst_n           (rst_slice_n),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         (scan_in[3:2]),
@@ -459,7 +468,7 @@ module gve_top (
     // channel 2
     gve_slice u_slice2 (
         .clk             (clk),
-        .rst_n           (rst_core_n),
+        .rst_n           (rst_slice_n),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         (scan_in[5:4]),
@@ -501,7 +510,7 @@ module gve_top (
     // channel 3
     gve_slice u_slice3 (
         .clk             (clk),
-        .rst_n           (rst_core_n),
+        .rst_n           (rst_slice_n),
         .scan_en         (scan_en),
         .test_mode       (test_mode),
         .scan_in         (scan_in[7:6]),

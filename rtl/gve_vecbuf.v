@@ -3,6 +3,7 @@
 module gve_vecbuf (
     input          clk,
     input          rst_n,
+    input          port_rst_n,
 
     input          vu_vec_valid,
     output reg     vu_vec_ready,
@@ -41,19 +42,27 @@ module gve_vecbuf (
     // count the beats of the tile being loaded
     always @(posedge clk) begin
         if (!rst_n) begin
-            vu_vec_ready <= 1'b0;
             beats_left <= 9'd0;
             beat_address <= 8'd0;
             target_half <= 1'b0;
         end else if (load_take) begin
-            vu_vec_ready <= 1'b1;
             beats_left <= load_beats;
             beat_address <= 8'd0;
             target_half <= load_half;
         end else if (accept) begin
-            vu_vec_ready <= ~final_beat;
             beats_left <= beats_left - 9'd1;
             beat_address <= beat_address + 8'd1;
+        end
+    end
+
+    // drop the ready as the buffer enters reset
+    always @(posedge clk) begin
+        if (!port_rst_n) begin
+            vu_vec_ready <= 1'b0;
+        end else if (load_take) begin
+            vu_vec_ready <= 1'b1;
+        end else if (accept) begin
+            vu_vec_ready <= ~final_beat;
         end
     end
 

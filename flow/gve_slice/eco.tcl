@@ -46,14 +46,15 @@ remove_fillers
 global_route -start_incremental
 
 # Copy the changed cones
-# The write masks were tied high, one tie cell a pin, and the lane-valid outputs were buffered from
-# one register; each now takes its own cone from the new netlist.
+# The write masks were tied high, one tie cell a pin, and each now takes its own cone from the new
+# netlist, as do the lane-valid registers' inputs and the descriptor port's ready, which waits for
+# the slot's last group.
 set eco_insts {}
 set eco_nets {}
 set eco_registers {}
 set eco_left {}
 set eco_serial 0
-set changed_loads {u_accum*/g_macro*.u_rf.u_macro/wmask_in* res_lane_valid*}
+set changed_loads {u_accum*/g_macro*.u_rf.u_macro/wmask_in* u_drain/res_lane_valid*/D u_ctrl/tile_ready*/D}
 set moved_pins [patch_loads $changed_loads]
 foreach cell $added {
     eco_net [eco_pin_net $cell QN]
