@@ -81,7 +81,9 @@ port                   dir  width  function
 =====================  ===  =====  =============================================
 
 A beat is transferred in a cycle with ``cmd_valid`` and ``cmd_ready`` both
-high. Its issue cycle is that cycle, and every DRAM timing rule below counts
+high. Once ``cmd_valid`` is high, it stays high and ``pcN_cmd`` and
+``pcN_wdata`` stay unchanged until ``cmd_ready`` takes the beat, unless a core
+reset drops it. Its issue cycle is that cycle, and every DRAM timing rule below counts
 between issue cycles. Read data returns in issue order, a fixed number of
 cycles after the read's issue cycle. The fixed read latency is set by the
 channel controller and may be anything from 1 to 32 cycles.
@@ -108,7 +110,9 @@ descriptors. The vector port accepts beats only for a tile that the engine has
 taken from the descriptor queue, and only while a vector buffer half is free
 for it, so ``vu_vec_ready`` stays low while the queue is empty. A tile's
 results leave as ``G`` beats in entry order, 0 first, and tiles leave in queue
-order.
+order. Once ``vu_res_valid`` is high, it stays high and ``vu_res_data`` and
+``vu_res_lane_valid`` stay unchanged until ``vu_res_ready`` takes the entry,
+unless a core reset drops it.
 
 AXI4-Lite ports
 ~~~~~~~~~~~~~~~
@@ -121,9 +125,10 @@ The AXI4-Lite slave runs on ``axi_clk``. Its ports are ``axi_awvalid``,
 Addresses are byte addresses of 32-bit registers; bits 1 and 0 are ignored.
 An access to an address that holds no register gets DECERR (``2'b11``), and a
 read of it returns 0. Every other access gets OKAY. ``axi_wstrb`` selects the
-bytes written. The slave takes at most one write and one read at a time. When a
-write and a read of one register complete in the same ``axi_clk`` cycle, the
-read returns the value from before the write.
+bytes written. The slave takes at most one write and one read at a time. A
+read whose address is taken in the cycle in which a write's address and data
+are both taken returns the value from before that write. A read whose address
+is taken later returns the new value.
 
 Registers
 ~~~~~~~~~
@@ -148,13 +153,19 @@ address     name         access  fields
 ==========  ===========  ======  ==================================================
 
 Reset values are 0, except TIMING, which resets to its slowest legal setting,
-``0x1FF70F3F`` (tFAW 63, tRRD 15, tCCD_S 7, tCCD_L 15, tMAC 31).
+``0x1FF70F3F`` (tFAW 63, tRRD 15, tCCD_S 7, tCCD_L 15, tMAC 31). DESC_PUSH
+reads as 0. Bits outside the listed fields read as 0 and ignore writes.
+STATUS, STARTED and DONE show an event at the ports at most 12 ``clk`` cycles
+late.
 
 A write to DESC_PUSH copies DESC_SHAPE, DESC_COLS, DESC_BASE and TIMING into
 the two-entry descriptor queue. It is refused, and an ERROR bit set, when the
 queue already holds two entries at that cycle (even if one leaves in the same
 cycle), or when R, C or the mode break the table in the data model, or when a
-timing field lies outside its range. A later write to the descriptor or timing
+timing field lies outside its range or tCCD_L is below tCCD_S. A push refused
+for both reasons sets both ERROR bits. STARTED counts a pop in the cycle in
+which its queue entry is freed, so a push written after a read of STARTED that
+shows the pop is not refused as full. A later write to the descriptor or timing
 registers changes only descriptors pushed after it, so it never changes a
 queued or running tile. When a push and a pop meet in one cycle with one entry
 queued, both take effect. The counters wrap at 16 bits.
@@ -173,7 +184,9 @@ tMAC      1-31    31     from a MAC to a read of its bank, and to a    6
                          register write of its bank
 ========  ======  =====  ============================================  =====
 
-The bench column gives the HBM3-derived values of the workload run.
+The bench column gives the HBM3-derived values of the workload run. Between
+commands of two tiles, each rule holds at least with the smaller of the two
+tiles' values.
 
 Command beat and bank model
 ---------------------------
@@ -235,7 +248,8 @@ In K mode ``g`` is the group, and lane ``l`` of the block is tile row
 ``h = 0, 1, ...``, and lane ``l`` is tile row ``8g + l``. In both modes bank
 ``j`` holds chunk ``j``, its input buffer is loaded once a tile by WR, and the
 engine adds one read beat from every bank that holds a chunk to form a
-PC's sum of the group.
+PC's sum of the group. Row addresses wrap at 16,384, so a tile's rows may run
+past row 16,383 into row 0.
 
 Slice ports (``gve_slice``)
 ---------------------------
@@ -271,8 +285,12 @@ port                       dir  width  function
 ``res_credit``             in   1      one cycle high returns one result credit
 =========================  ===  =====  =========================================
 
-The slice holds at most two descriptors, the running tile and the next.
-A tile's segment is ``4N`` beats of the slice's columns in order: PC 0's
+A slice sends each tile's groups in order, ``res_group`` 0 first, and tiles in
+the order of their descriptors.
+
+The slice holds at most two descriptors, the running tile and the next. It
+holds a descriptor from the cycle in which ``tile_ready`` takes it until both
+of its PCs have issued the tile's last command. A tile's segment is ``4N`` beats of the slice's columns in order: PC 0's
 chunks 0 to N-1, then PC 1's, two beats a chunk, low elements first. The top
 sends a slice its segment only after the slice has taken that tile's
 descriptor, and slices with no rows in a V tile get neither. The slice sends
@@ -326,27 +344,32 @@ Resets
 ------
 
 Each reset port may be asserted at any time. Both of its edges pass through a
-two-stage synchronizer in its own domain, so the logic behind it enters reset
-two to four cycles of its clock after the port falls and leaves it two to
-four cycles after the port rises (the slices register the synchronized reset
-once more at their boundary). Hold a reset low for at least four cycles
-of its clock (``clk`` for ``rst_n``, ``axi_clk`` for ``rst_axi_n``).
+two-stage synchronizer in its own domain and one more register, so the logic
+behind it enters reset three to four cycles of its clock after the port falls
+and leaves it three to four cycles after the port rises. Hold a reset low for
+at least four cycles of its clock (``clk`` for ``rst_n``, ``axi_clk`` for
+``rst_axi_n``).
 
 ``rst_n`` resets the core domain: the top's core logic and all four slices.
 A tile that the core had taken from the queue is lost, and its results do not
-leave. Descriptors still queued stay, and run after the reset, so you stream
-their vectors from the oldest on. After ``rst_n`` is released, a slice issues
+leave. A result entry taken on the vector port before the core logic enters
+reset has left, and DONE counts its tile if it was the tile's last.
+Descriptors still queued stay, and run after the reset, so you stream their
+vectors from the oldest on. After ``rst_n`` is released, a slice issues
 no command and drops every read beat for 64 cycles, so that reads and DRAM
 timing windows from before the reset have passed, and then precharges all 16
 banks of each PC before it starts a tile.
 
 ``rst_axi_n`` resets the AXI domain: the register file, the descriptor queue
 and the counters. Tiles already in the core domain finish with their own
-timing values, and their results still leave on the vector port.
+timing values, and their results still leave on the vector port. DONE then
+counts every tile whose last result leaves once the AXI domain is out of
+reset, those already in the core included.
 
-No port accepts a transfer while the logic behind it is in reset: ``vu_vec_ready``, ``vu_res_valid``,
-``pcN_cmd_valid``, ``axi_awready``, ``axi_wready``, ``axi_arready``,
-``axi_bvalid`` and ``axi_rvalid`` are low.
+No port accepts a transfer while the logic behind it is in reset:
+``vu_vec_ready``, ``vu_res_valid``, ``pcN_cmd_valid``, ``axi_awready``,
+``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low from
+the first cycle in which that logic is in reset.
 
 Revision B
 ----------
@@ -429,3 +452,8 @@ overlap in a slice:
    * - a core reset while a tile runs
      - the tiles that run after the reset take the low bits of their own row
        counts, whatever the lost tile held
+
+In revision B the slice holds a descriptor until both of its PCs have issued
+the tile's last command and its last group has been sent on ``res_``, so that
+the low row bits stay with their tile whenever the next descriptor is
+offered.

@@ -93,8 +93,8 @@ floorplan is sized from these figures (section Floorplan).
 Targets
 -------
 
-Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF, and power and IR
-drop at TT (0.7 V), all with on-chip variation.
+Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF, and power and
+static IR drop at SS, all with on-chip variation.
 
 =========================================  ==========================================
 target                                     value
@@ -390,23 +390,32 @@ The outcome that you can observe when two requests meet on one bank or entry is
 given in "Haven-GVE interface", section Ordering rules.
 
 The read rate was measured in a simulation of the slice alone, outside the
-testbench, with six tiles back to back at the bench timing and ``cmd_ready``
-always high. It is given in read
-beats per cycle of PC 0, and it agreed within 0.001 at depths 8, 16 and 32:
+testbench, with six tiles back to back at the bench timing, ``cmd_ready``
+always high and each result credit returned three cycles after its result. It
+agreed within 0.001 at depths 8, 16 and 32. The engine's rate was measured in
+the top-level testbench (``+test=tiles``) with six tiles of the same shape back
+to back at the bench timing and ``cmd_ready`` always high (K tiles of 512 rows
+by 4,096 and 2,048 columns, V tiles of 1,024 rows by 1,024 and 512 columns).
+Both are given in read beats per cycle of PC 0:
 
-==========================  ==========================  ==========  ==========
-tile                        chunks and groups per PC    latency 20  latency 32
-==========================  ==========================  ==========  ==========
-K                           16 and 64                   0.986       0.931
-V                           16 and 32                   0.972       0.920
-K                           8 and 64                    0.958       0.758
-V                           8 and 32                    0.946       0.753
-==========================  ==========================  ==========  ==========
+=====  ==========================  ==========  ==========  ==========  ==========
+tile   chunks and groups per PC    slice, 20   slice, 32   engine, 20  engine, 32
+=====  ==========================  ==========  ==========  ==========  ==========
+K      16 and 64                   0.986       0.931       0.986       0.931
+V      16 and 32                   0.972       0.920       0.975       0.921
+K      8 and 64                    0.958       0.758       0.957       0.779
+V      8 and 32                    0.946       0.753       0.809       0.707
+=====  ==========================  ==========  ==========  ==========  ==========
 
-At a latency of 32 cycles the tag FIFO limits tiles of 16 chunks to about 0.93.
-Tiles of 8 chunks are limited by the four result credits. A credit returns
-about L + 9 cycles after the last read of its group, at a read latency of L,
-so a PC reads at most about 4N/(L + 9) beats per cycle with N chunks.
+The column headings give the read latency in cycles. At a latency of 32 cycles
+the tag FIFO limits tiles of 16 chunks to about 0.93. Tiles of 8 chunks are
+limited by the four result credits. A credit returns about L + 9 cycles after
+the last read of its group, at a read latency of L, so a PC reads at most about
+4N/(L + 9) beats per cycle with N chunks. That bound holds for K tiles in the
+engine. V tiles of 8 chunks, which last only 256 read cycles a PC, read less
+in the engine than in the slice alone and less than the bound, so the engine's
+figures apply to them. What sets the gaps between those short tiles in the
+engine has not been traced.
 
 Accumulate loop
 ---------------
@@ -462,6 +471,9 @@ cycle      stage
 up to 3    V tiles: wait for the slice's slot in the four-slot rotation
 1          spare, for a repeater flop in the bus channel if the wire needs one
 =========  ====================================================================
+
+A tile's first result entry is offered within 15 cycles of its last read beat
+when no other half is draining.
 
 .. include:: model_checking.rst
 
@@ -535,20 +547,22 @@ Resets
 
 There are two resets, both active low: ``rst_n`` for the core domain and
 ``rst_axi_n`` for the AXI domain. Each may change at any time, and both of its
-edges pass a two-stage synchronizer (``gve_reset_sync``) in its own domain.
+edges pass a two-stage synchronizer (``gve_reset_sync``) in its own domain,
+and the top's logic takes the synchronized reset through one more register.
 There is no asynchronous assertion path, because the ASAP7 scan flop has no
 asynchronous reset, and all logic uses synchronous reset. In scan test
 (``test_mode`` at 1) each synchronizer is bypassed, and its port drives the
 reset directly.
 
-The slices receive the top's synchronized core reset. Each unit of the slice
-registers it in a flop of its own, so the slice's reset pin, like every other
-input, is captured at the slice boundary and drives one flop per unit. The
-flops of the port handshakes take the pin as well, so they drop with it and
-are released with the logic behind them. The top's
-logic enters reset two to three cycles after the port falls, and the slices'
-logic one cycle later, so a reset takes effect two to four cycles after the
-port falls. Because both edges are synchronized, a short pulse can be lost in
+The slices receive the top's synchronized core reset from the second stage.
+Each unit of the slice registers it in a flop of its own, so the slice's reset
+pin, like every other input, is captured at the slice boundary and drives one
+flop per unit, and the slices enter reset in the same cycle as the top's core
+logic. The flops of the port handshakes, at both levels, take the reset a
+cycle ahead of the logic behind them (the slice's from its pin, the top's from
+the second stage) and are released with that logic, so no port offers or takes
+a transfer in a cycle in which the logic behind it is in reset. A reset takes
+effect three to four cycles after the port falls. Because both edges are synchronized, a short pulse can be lost in
 the first stage. Hold each reset low for at least four cycles of its own
 clock, 3,772 ps for ``rst_n`` and 7,544 ps for ``rst_axi_n``.
 
@@ -556,14 +570,16 @@ A reset of either domain alone leaves the other running:
 
 - ``rst_n`` resets the top's core logic and the four slices. Tiles that the
   core had taken from the queue are lost, and descriptors still queued stay in
-  the AXI domain and run after the reset. The channel controllers are not
+  the AXI domain and run after the reset. A done event that a tile earned
+  before the reset still reaches DONE, because the AXI phase and the events
+  owed to the AXI domain are cleared only by the AXI reset. The channel controllers are not
   reset, so reads issued before the reset can still return and banks can still
   be open. For 64 cycles after the release a slice therefore issues no command
   and drops all read beats, which covers the longest read latency (32 cycles)
   and the longest DRAM timing window (tFAW, 63 cycles). It then precharges all
   16 banks of each PC before it starts a tile.
-- ``rst_axi_n`` resets the register file, the descriptor queue and the
-  counters. Tiles already in the core domain finish with the timing values that
+- ``rst_axi_n`` resets the register file, the descriptor queue, the
+  counters, the AXI phase and the done events owed to DONE. Tiles already in the core domain finish with the timing values that
   their descriptors carry, and their results still leave.
 
 No port accepts a transfer while the logic behind it is in reset. The ports
@@ -744,16 +760,20 @@ engine                  136 mW             about 180 mW     316 mW
 Over its placed outline of 123.876 by 148.23 um a slice draws about 3.7
 W/mm2, of which its SRAMs draw 1.52 W/mm2, and about 97 mA from each rail.
 
-The static drop limit of 3% per rail is shared between the levels, because
-their drops add:
+The static drop limit of 3% per rail (18.9 mV at 0.63 V) is judged at SS and
+shared between the levels, because their drops add:
 
-=======  =======  ========  ====================================================
-level    share    at 0.7 V  path
-=======  =======  ========  ====================================================
-slice    0.6%     4.2 mV    from the slice's M6 supply pins to its cells
-top      2.4%     16.8 mV   from the bumps, down the top's M7 to M9 mesh, to
-                            the slices' M6 pins and the top's cells
-=======  =======  ========  ====================================================
+=======  =======  =========  ===================================================
+level    share    at 0.63 V  path
+=======  =======  =========  ===================================================
+slice    0.6%     3.78 mV    from the slice's M6 supply pins to its cells
+top      2.4%     15.12 mV   from the bumps, down the top's M7 to M9 mesh, to
+                             the slices' M6 pins and the top's cells
+=======  =======  =========  ===================================================
+
+The SRAMs' powers are fixed in mW (3 mW per 64x64 macro, 4 mW per 64x256 and 6
+mW per 256x128), so at 0.63 V they draw 11% more current than at 0.7 V, and
+their drop as a share of the supply is about 23% larger.
 
 The top's power mesh uses M7 to M9 and is fed at the bump array that
 "Haven-GVE integration notes" give (section Bump array), one bump every 40 um
@@ -761,8 +781,7 @@ for each rail, 124 bumps in all. That is about 11 bumps per rail over a slice,
 each carrying about 8.5 mA. Each bump feeds the mesh as points on the straps
 under its pad, never over all straps. At the plan's slice outline and fed at
 one point per bump, the SRAMs of a slice alone used about 2.1% of the supply,
-most of the top's share, before any logic power. The static drop has not been
-measured yet.
+most of the top's share, before any logic power.
 
 Port budgets
 ============
