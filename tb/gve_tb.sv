@@ -421,6 +421,33 @@ module gve_tb;
     end
   end
 
+  // Result port around a core reset
+  //
+  // Edges are the rising edges of clk after the fall of rst_n, counted from 1. The core logic is in reset from
+  // the fourth at the latest until the second after the rise at the earliest, so vu_res_valid must be low over
+  // that window. Its values at the first four edges are kept for the log.
+  bit    port_watch = 0;
+  int    port_edge;
+  int    port_release_edge;
+  int    port_taken_edge;
+  string port_early_valid;
+  string port_valid_in_reset;
+
+  always @(posedge clk) begin
+    if (port_watch) begin
+      port_edge++;
+      if (vu_res_valid && vu_res_ready && port_taken_edge == 0) begin
+        port_taken_edge = port_edge;
+      end
+      if (port_edge <= 4) begin
+        port_early_valid = {port_early_valid, vu_res_valid ? "1" : "0"};
+      end
+      if (port_edge >= 4 && vu_res_valid && (port_release_edge == 0 || port_edge <= port_release_edge + 2)) begin
+        port_valid_in_reset = {port_valid_in_reset, $sformatf(" E+%0d", port_edge)};
+      end
+    end
+  end
+
   // AXI4-Lite master
 
   typedef struct {
@@ -758,6 +785,16 @@ module gve_tb;
     value = finish_read(ticket, address);
   endtask
 
+  // Read a counter without the register checks, so that a case reports its own miss and the run goes on
+  task automatic read_counter(input logic [11:0] address, output logic [15:0] value);
+    int ticket = issue_read(address);
+    wait (reads_done >= ticket);
+    if (read_aborts[ticket] || read_responses[ticket] != OKAY) begin
+      fail("axi/rresp", $sformatf("the read of %h got response %b", address, read_responses[ticket]));
+    end
+    value = read_values[ticket][15:0];
+  endtask
+
   // Check the AXI handshakes and the reset window
   longint aw_count;
   longint w_count;
@@ -994,6 +1031,8 @@ module gve_tb;
     STEP_SAME_CYCLE,
     STEP_POLL,
     STEP_DONE_COUNT,
+    STEP_RESULT_RESET,
+    STEP_RESULT_RESET_VERDICT,
     STEP_EXPECT,
     STEP_RATE,
     STEP_RULE,
@@ -1099,6 +1138,16 @@ module gve_tb;
 
   function automatic void expect_register(logic [11:0] address, logic [31:0] mask, logic [31:0] value, string what);
     add_step(STEP_EXPECT, int'(address), int'(mask), int'(value), 0, 0, BENCH_TIMING, what);
+  endfunction
+
+  // Reset the core while a tile's result entry waits, taken at edge E+taken_at or held with 0, with axi_clk at
+  // axi_level as rst_n falls
+  function automatic void reset_at_result(int taken_at, int axi_level);
+    add_step(STEP_RESULT_RESET, taken_at, axi_level);
+  endfunction
+
+  function automatic void judge_result_resets();
+    add_step(STEP_RESULT_RESET_VERDICT);
   endfunction
 
   // Require a read rate per PC over tiles first to last, in reads per cycle times 1000
@@ -1243,6 +1292,202 @@ module gve_tb;
     push_pending = 0;
     read_register(REG_QUEUED, value);
     read_register(REG_ERROR, value);
+  endtask
+
+  // Reset both domains together, as at power-up
+  task automatic power_up_reset();
+    longint start = cycle;
+
+    // Let open AXI accesses finish
+    while (reads_done < read_tickets || writes_done < write_tickets) begin
+      if (cycle - start > 2000) begin
+        fail("watchdog/axi", "an AXI access stayed open for 2000 cycles before the power-up reset");
+      end
+      idle_cycles(1);
+    end
+
+    // Hold both resets and clear the bench's view of the engine
+    rst_n = 0;
+    rst_axi_n = 0;
+    axi_in_reset = 1;
+    idle_cycles(20);
+    lose_tiles(res_tile, tiles.size(), "power-up reset");
+    started_offset = tiles.size();
+    res_entry = 0;
+    vec_beat = 0;
+    reset_shadow();
+
+    // Release both and wait out the slices' start-up
+    rst_n = 1;
+    rst_axi_n = 1;
+    axi_in_reset = 0;
+    note("both resets released");
+    idle_cycles(80);
+  endtask
+
+  int    result_resets = 0;
+  string result_reset_misses [$];
+
+  function automatic string joined(string parts [$], string separator);
+    string text = "";
+    foreach (parts[index]) begin
+      if (index > 0) begin
+        text = {text, separator};
+      end
+      text = {text, parts[index]};
+    end
+    return text;
+  endfunction
+
+  // Reset the core while the only result entry of a V tile of 8 rows waits
+  //
+  // E is the edge after which rst_n falls, chosen so that axi_clk is at axi_level as it falls. vu_res_ready
+  // rises one cycle before edge E+taken_at, so the entry leaves there if vu_res_valid is still high. DONE must
+  // count the tile exactly when its entry left, then and after a second tile. With taken_at 0 the entry is
+  // held until rst_n rises, so the whole reset shows whether vu_res_valid falls.
+  task automatic result_reset_case(int taken_at, int axi_level);
+    step_t shape = '{STEP_TILE, MODE_V, 8, 64, 0, 0, BENCH_TIMING, ""};
+    string name;
+    string misses [$];
+    string entry;
+    logic [15:0] started;
+    logic [15:0] done;
+    longint start;
+    int index;
+    bit taken;
+
+    // Name the case
+    if (taken_at == 0) begin
+      name = "entry held through the reset";
+    end else begin
+      name = $sformatf("entry at E+%0d", taken_at);
+    end
+    if (axi_level != 0) begin
+      name = {name, ", axi_clk high at the fall"};
+    end else begin
+      name = {name, ", axi_clk low at the fall"};
+    end
+    result_resets++;
+    note($sformatf("done_reset case %0d: %s", result_resets, name));
+    power_up_reset();
+
+    // Queue the tile at DRAM row 5 and hold its entry
+    res_hold = 1;
+    write_register(REG_TIMING, timing_word(BENCH_TIMING));
+    next_base = 5;
+    index = tiles.size();
+    queue_tile(shape);
+
+    // Wait for the entry
+    start = cycle;
+    while (!vu_res_valid) begin
+      if (cycle - start > 2000) begin
+        fail("watchdog/result", $sformatf("%s offered no result entry in 2000 cycles", describe(index)));
+      end
+      idle_cycles(1);
+    end
+
+    // Step to the falling edge after E-1, where axi_clk is at the other level, and release the entry there for E+1
+    idle_cycles(1);
+    if (axi_clk == 1'(axi_level)) begin
+      idle_cycles(1);
+    end
+    if (taken_at == 1) begin
+      res_hold = 0;
+    end
+    idle_cycles(1);
+    if (axi_clk != 1'(axi_level) || !vu_res_valid || tile_done[index]) begin
+      fail("bench/done_reset", $sformatf("the entry of %s was not waiting at edge E with axi_clk %0d", describe(index),
+                                         axi_level));
+    end
+
+    // Drop rst_n after E and raise vu_res_ready in the cycle before E+taken_at
+    rst_n = 0;
+    port_edge = 0;
+    port_release_edge = 0;
+    port_taken_edge = 0;
+    port_early_valid = "";
+    port_valid_in_reset = "";
+    port_watch = 1;
+    note($sformatf("rst_n falls after edge E with %s waiting", describe(index)));
+    if (taken_at == 2) begin
+      res_hold = 0;
+    end
+    idle_cycles(1);
+    if (taken_at == 3) begin
+      res_hold = 0;
+    end
+
+    // Hold rst_n low for 40 cycles, and drop the tile unless its entry left
+    while (port_edge < 40) begin
+      idle_cycles(1);
+    end
+    taken = port_taken_edge != 0;
+    if (!taken) begin
+      lose_tiles(index, index + 1, "core reset");
+    end
+    port_release_edge = port_edge;
+    res_hold = 0;
+    rst_n = 1;
+    idle_cycles(40);
+    port_watch = 0;
+    if (taken) begin
+      entry = $sformatf("entry taken at E+%0d", port_taken_edge);
+    end else begin
+      entry = "entry not taken";
+    end
+    if (port_valid_in_reset == "") begin
+      note($sformatf("%s, vu_res_valid at E+1 to E+4 %s, low in reset", entry, port_early_valid));
+    end else begin
+      note($sformatf("%s, vu_res_valid at E+1 to E+4 %s, high in reset at%s", entry, port_early_valid,
+                     port_valid_in_reset));
+      misses.push_back($sformatf("vu_res_valid high in reset at%s", port_valid_in_reset));
+    end
+
+    // Read the counters after the reset
+    read_counter(REG_STARTED, started);
+    read_counter(REG_DONE, done);
+    note($sformatf("after the reset STARTED %0d DONE %0d, expected 1 and %0d", started, done, int'(taken)));
+    if (started != 1) begin
+      misses.push_back($sformatf("STARTED %0d after the reset, expected 1", started));
+    end
+    if (done != 16'(taken)) begin
+      misses.push_back($sformatf("DONE %0d after the reset with the %s, expected %0d", done, entry, int'(taken)));
+    end
+
+    // Run a second tile and read the counters again
+    queue_tile(shape);
+    start = cycle;
+    while (!tile_done[index + 1]) begin
+      if (cycle - start > 5000) begin
+        fail("watchdog/result", $sformatf("%s did not finish in 5000 cycles after the core reset", describe(index + 1)));
+      end
+      idle_cycles(1);
+    end
+    start = cycle;
+    forever begin
+      read_counter(REG_DONE, done);
+      if (done == 16'(done_since_axi_reset) || cycle - start > 400) begin
+        break;
+      end
+      idle_cycles(4);
+    end
+    read_counter(REG_STARTED, started);
+    note($sformatf("after the next tile STARTED %0d DONE %0d, expected 2 and %0d", started, done, done_since_axi_reset));
+    if (started != 2) begin
+      misses.push_back($sformatf("STARTED %0d after the next tile, expected 2", started));
+    end
+    if (done != 16'(done_since_axi_reset)) begin
+      misses.push_back($sformatf("DONE %0d after the next tile, expected %0d", done, done_since_axi_reset));
+    end
+
+    // Report the case
+    if (misses.size() == 0) begin
+      note($sformatf("done_reset case %0d (%s): PASS", result_resets, name));
+    end else begin
+      result_reset_misses.push_back($sformatf("case %0d (%s): %s", result_resets, name, joined(misses, ", ")));
+      note($sformatf("done_reset case %0d (%s): MISS, %s", result_resets, name, joined(misses, ", ")));
+    end
   endtask
 
   task automatic execute(step_t step);
@@ -1492,6 +1737,18 @@ module gve_tb;
         end
       end
 
+      STEP_RESULT_RESET: begin
+        result_reset_case(step.first, step.second);
+      end
+
+      STEP_RESULT_RESET_VERDICT: begin
+        note($sformatf("done_reset: %0d of %0d cases right", result_resets - result_reset_misses.size(), result_resets));
+        if (result_reset_misses.size() > 0) begin
+          fail("reset/done_reset", $sformatf("%0d of %0d cases wrong: %s", result_reset_misses.size(), result_resets,
+                                             joined(result_reset_misses, "; ")));
+        end
+      end
+
       STEP_EXPECT: begin
         read_register(12'(step.first), value);
         if ((value & step.second) != step.third) begin
@@ -1550,6 +1807,12 @@ module gve_tb;
         end
         note($sformatf("%0d tiles checked, %0d lost to resets, %0d result entries, %0d vector beats, %0d read beats",
                        tiles_done, tiles_lost, res_beats, vec_beats, total_beats));
+
+        // Go on with the next test of a list
+        if (script.size() > 0) begin
+          note("the next test of the list follows");
+          return;
+        end
         if (total_beats > 0) begin
           $display("FIGURE beats_per_cycle %0.2f", real'(total_beats) / real'(last_beat_cycle - first_beat_cycle + 1));
           if (1000 * total_beats < longint'(goal_beats) * (last_beat_cycle - first_beat_cycle + 1)) begin
@@ -1896,6 +2159,25 @@ module gve_tb;
     finish();
   endfunction
 
+  // Reset the core while a tile's last result entry waits at the port
+  //
+  // Each case starts from power-up. The entry is taken at one of the three edges after the fall of rst_n over
+  // which the core logic enters reset, and rst_n falls once in each phase of axi_clk, since the tile's done
+  // event crosses into the AXI domain after its entry has left. A last case in each phase holds the entry
+  // through the reset, because an entry taken by edge E+3 leaves vu_res_valid nothing to show later.
+  function automatic void run_done_reset();
+    for (int axi_level = 1; axi_level >= 0; axi_level--) begin
+      for (int taken_at = 1; taken_at <= 3; taken_at++) begin
+        reset_at_result(taken_at, axi_level);
+      end
+    end
+    for (int axi_level = 1; axi_level >= 0; axi_level--) begin
+      reset_at_result(0, axi_level);
+    end
+    judge_result_resets();
+    finish();
+  endfunction
+
   // Push tiles at and beyond their limits
   function automatic void run_limits();
     timing_t timing = BENCH_TIMING;
@@ -2059,10 +2341,32 @@ module gve_tb;
     finish();
   endfunction
 
+  // Tests by name
+  function automatic void plan_test(string test);
+    case (test)
+      "workload": run_workload();
+      "dr1_parity": run_dr1_parity();
+      "dr3_vfull": run_dr3_vfull();
+      "dr4_order": run_dr4_order();
+      "dr5_stall": run_dr5_stall();
+      "dr6_vshape": run_dr6_vshape();
+      "dr7_resfull": run_dr7_resfull();
+      "dr8_axireset": run_dr8_axireset();
+      "core_reset": run_core_reset();
+      "done_reset": run_done_reset();
+      "limits": run_limits();
+      "backpressure": run_backpressure();
+      "random": run_random();
+      "tiles": run_tiles();
+      default: fail("bench/test", $sformatf("no test named %s", test));
+    endcase
+  endfunction
+
   // Start
 
   initial begin
     string test;
+    int from;
     int latency;
     int seed;
     rst_n = 0;
@@ -2140,22 +2444,14 @@ module gve_tb;
     $display("test %s, revision A, seed %0d, read latency %0d, axi_clk parity %0d", test, seed, latency, axi_parity);
 `endif
 
-    case (test)
-      "workload": run_workload();
-      "dr1_parity": run_dr1_parity();
-      "dr3_vfull": run_dr3_vfull();
-      "dr4_order": run_dr4_order();
-      "dr5_stall": run_dr5_stall();
-      "dr6_vshape": run_dr6_vshape();
-      "dr7_resfull": run_dr7_resfull();
-      "dr8_axireset": run_dr8_axireset();
-      "core_reset": run_core_reset();
-      "limits": run_limits();
-      "backpressure": run_backpressure();
-      "random": run_random();
-      "tiles": run_tiles();
-      default: fail("bench/test", $sformatf("no test named %s", test));
-    endcase
+    // Plan each test of a list such as core_reset+done_reset in turn
+    from = 0;
+    for (int position = 0; position <= test.len(); position++) begin
+      if (position == test.len() || test.getc(position) == "+") begin
+        plan_test(test.substr(from, position - 1));
+        from = position + 1;
+      end
+    end
 
     // Release both resets, then run the steps
     idle_cycles(24);
