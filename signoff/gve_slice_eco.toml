@@ -13,21 +13,29 @@ gds = "$revb/final.gds"
 
 # Frozen since revision A
 # Ports, pins, outline, the clock tree and every cell's place are kept. The write-mask tie cells and
-# the lane-valid inverter are removed, and three registers join the clock tree.
+# the seven gates of the descriptor port's ready are removed, and five registers join the clock tree.
 [frozen]
 start = "$revision_a/final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
     # the tie cell of each accumulator write-mask pin, dead once the pins take the mask logic
     "u_accum*.g_macro*.u_rf.u_macro_*",
-    # the inverter between the lane-valid register and its eight output buffers, which now take one
-    # lane each; its name follows the synthesis numbering
-    "u_drain._*_",
-    # the tile slot pointers of both accumulators and of the drain, new sinks on existing clock leaves
+    # the gates of tile_ready's input in revision A's control, which the new cone replaces, since the
+    # slot is now held until its last group has been sent (names of revision A's synthesis)
+    "u_ctrl._803_",
+    "u_ctrl._804_",
+    "u_ctrl._805_",
+    "u_ctrl._806_",
+    "u_ctrl._807_",
+    "u_ctrl._808_",
+    "u_ctrl._809_",
+    # the tile slot pointers of both accumulators and of the drain, and the control's two slot holds,
+    # new sinks on existing clock leaves
     "u_accum*.tile_slot*",
-    "u_drain.result_slot*",
+    "u_drain.tile_sent_slot*",
+    "u_ctrl.held*",
 ]
-reason = "the revision B logic removes the dead tie cells and inverter and adds three clocked registers"
+reason = "the revision B logic removes the dead tie cells and the replaced ready gates, and adds five clocked registers"
 
 [[goal]]
 figure = "eco_cells_added_and_moved"

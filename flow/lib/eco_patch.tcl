@@ -187,8 +187,8 @@ proc new_clock_root {cell} {
 # Pair the renamed registers
 # A register is named after the output port that it drives, so a renamed port renames it, and the
 # two revisions numbered the bits of the row-count array in opposite slot order. A new register that
-# the database lacks by name is paired with the one unmatched old register of the same data source
-# and clock root; the rest are new.
+# the database lacks by name is paired with the one unmatched old register of the same name but for
+# its cell type, or else of the same data source and clock root; the rest are new.
 proc match_registers {} {
     set block [ord::get_db_block]
     array unset ::eco_register
@@ -211,8 +211,21 @@ proc match_registers {} {
             lappend lost $inst
         }
     }
-    set added {}
+    set still {}
     foreach cell $unnamed {
+        set stem [register_stem [db_name $cell]]
+        set found [lmap inst $lost {expr {[register_stem [$inst getName]] eq $stem ? $inst : [continue]}}]
+        if {[llength $found] == 1} {
+            set inst [lindex $found 0]
+            set ::eco_register($cell) $inst
+            set lost [lsearch -all -inline -not -exact $lost $inst]
+            puts "eco: register $cell is [$inst getName] of the database"
+        } else {
+            lappend still $cell
+        }
+    }
+    set added {}
+    foreach cell $still {
         set key [list [new_source [eco_pin_net $cell D]] [new_clock_root $cell]]
         set found {}
         foreach inst $lost {
@@ -236,6 +249,14 @@ proc match_registers {} {
         error "eco: [llength $lost] registers of the database are not in the new netlist: [lmap inst [lrange $lost 0 9] {$inst getName}]"
     }
     return $added
+}
+
+# Strip the cell type from a register's name
+# Yosys names a register after its cell type, which an added enable or reset changes ($_DFF_P_ to
+# $_DFFE_PP_), so two registers of one name but for that suffix are one register.
+proc register_stem {name} {
+    regsub {\$_[A-Z0-9]+_[A-Z0-9]*_?$} $name {} stem
+    return $stem
 }
 
 proc is_register {master} {
@@ -392,7 +413,10 @@ proc patch_loads {loads} {
                 if {![matches_any $cell/$pin $loads]} {
                     continue
                 }
-                set inst [$block findInst [db_name $cell]]
+                set inst [old_register $cell]
+                if {$inst eq ""} {
+                    set inst [$block findInst [db_name $cell]]
+                }
                 if {$inst eq "NULL"} {
                     error "eco: load $cell/$pin is not in the database"
                 }
