@@ -162,8 +162,8 @@ M1, M2   horizontal  0.018        0.54                      cell rails
 M5       vertical    0.12         2.7                       top rows
 M6       horizontal  0.288        4.32                      top rows
 M7       vertical    0.544        5.12                      mesh, crosses the slices' M6
-M8       horizontal  1.6          8.0                       mesh
-M9       vertical    1.6          8.0                       mesh, under the bumps
+M8       horizontal  2.0          6.0                       mesh
+M9       vertical    2.0          6.0                       mesh, under the bumps
 =======  ==========  ===========  ========================  ==============================
 
 The top joins each slice where its M7 straps cross the slice's M6 supply pins,
@@ -192,18 +192,43 @@ committed list and its own grid disagree. The top's sign-off configuration
 includes the list. Without it, sign-off feeds each net over its block pins, the
 grid's M8 pins on the east edge, and read 36% of drop at the far west leg.
 
-The top's share of the static drop limit of 3% is 2.4% (16.8 mV at 0.7 V),
-from the bumps to the slices' M6 pins and to the top's own cells. The slice's
-0.6% is taken from its M6 pins.
+The static drop is judged at SS (0.63 V), where the limit of 3% is 18.9 mV.
+The top's share is 2.4% (15.12 mV), from the bumps to the slices' M6 pins and
+to the top's own cells. The slice's 0.6% (3.78 mV) is taken from its M6 pins.
 
 Scan chains and resets
 ======================
 
-The top has nine scan chains. Chain ``2c+k`` enters on ``scan_in[2c+k]``, passes
-through chain ``k`` of slice ``c`` and leaves on ``scan_out[2c+k]``. Chain 8 is
-for the ``axi_clk`` flops and has no flop in the slices. In this revision the
-top's own flops are scan flops whose chains are not yet stitched, and
-``scan_out[8]`` is driven low.
+The top has nine scan chains, and every one shifts. Chain ``2c+k`` enters on
+``scan_in[2c+k]``, passes first through a share of the top's own ``clk``
+flops and then through chain ``k`` of slice ``c``, and leaves on
+``scan_out[2c+k]``. Chain 8 holds the ``axi_clk`` flops, the register file,
+the descriptor queue and the AXI reset synchronizer's last two stages, and
+has no flop in the slices. The first stage of each reset synchronizer is left
+out of the chains. The stitching stage writes the order of every chain to
+``build/gve_top/scan/chains.txt`` and ``build/gve_slice/scan/chains.txt``.
+On ``top-route-15`` the lengths are:
+
+=======  =========  ==============  ==========================================
+chain    top flops  slice flops     top units
+=======  =========  ==============  ==========================================
+0        876        3,969 (u0, 0)   ``u_vecbuf``, ``u_split``, ``u_tree``
+1        877        3,970 (u0, 1)   ``u_vecbuf``, ``u_split``, ``u_tree``,
+                                    ``u_resbuf``, ``u_ctrl``
+2        876        3,969 (u1, 0)   ``u_resbuf``, ``u_ctrl``, ``u_clkrst``,
+                                    ``u_tree``
+3        877        3,970 (u1, 1)   ``u_resbuf``, ``u_tree``, ``u_ctrl``
+4        876        3,969 (u2, 0)   ``u_tree``, ``u_resbuf``
+5        877        3,970 (u2, 1)   ``u_tree``, ``u_resbuf``
+6        876        3,969 (u3, 0)   ``u_tree``
+7        877        3,970 (u3, 1)   ``u_tree``
+8        331        none            ``u_axil``, ``u_clkrst``
+=======  =========  ==============  ==========================================
+
+Chains 0 to 7 are therefore 4,845 or 4,847 flops long, and chain 8 331. In the
+slice column, ``uc, k`` is chain ``k`` of slice ``c``. The flops are ordered by
+clock leaf, so the units interleave within a chain, and the order changes with
+every layout.
 
 The slices receive the top's synchronized core reset on ``rst_n``, and
 ``clk``, ``scan_en`` and ``test_mode`` straight from the top's ports. No slice
