@@ -75,11 +75,24 @@ puts "eco: [llength $removed] dead cells removed: $kinds"
 set buffers [buffer_macro_pins BUFx12f_ASAP7_75t_R]
 puts "eco: [llength $buffers] write-mask buffers"
 
+# Shield the old nets from the new loads
+# New gates hung on a net that revision A timed lengthen it: eco-04's accumulator sum_last register
+# drove 16.5 fF at 264 ps of slew, and the drain's FIFO path behind it missed setup by 47.7 ps at
+# sign-off. Each old net that feeds new gates gives them a buffer beside its driver.
+set shields [shield_old_nets BUFx2_ASAP7_75t_R]
+puts "eco: [llength $shields] old nets shielded from their new loads"
+
 # Place the new cells next to their loads
 # Every other cell is locked, and a free site either side of a new cell keeps its neighbours' pins
 # reachable for the router. The padding is set on the database cells, as set_placement_padding finds
-# instances only by the timer's names.
+# instances only by the timer's names. A shield stands beside its driver.
 plan_places $eco_insts
+foreach item $shields {
+    lassign $item buffer driver
+    lassign [pin_point $driver] x y
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+}
 foreach inst $eco_insts {
     dpl::set_padding_inst $inst 1 1
 }

@@ -323,8 +323,17 @@ proc eco_net {net} {
     lassign $::eco_driver($net) cell pin
 
     # Ports
+    # An input is taken after its port buffer and any hold buffers ahead of it, as revision A's own
+    # loads take it.
     if {$cell eq "port"} {
         set db_net [[$block findBTerm $pin] getNet]
+        while 1 {
+            set loads [lmap iterm [$db_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                break
+            }
+            set db_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+        }
         set ::eco_map($net) $db_net
         return $db_net
     }
@@ -845,6 +854,49 @@ proc buffer_macro_pins {master} {
         lappend buffers $buffer
     }
     return $buffers
+}
+
+# Give new loads on old nets a buffer of their own
+# Returns the buffers and, for each, the driver it is to stand beside.
+proc shield_old_nets {master} {
+    set db_master [[ord::get_db] findMaster $master]
+    set new_cells [dict create]
+    foreach inst $::eco_insts {
+        dict set new_cells $inst 1
+    }
+    set nets [dict create]
+    foreach inst $::eco_insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set driver [net_driver $net]
+            if {$driver eq "" || [dict exists $new_cells [$driver getInst]]} {
+                continue
+            }
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![dict exists $new_cells [$load getInst]]} {
+                    dict set nets $net $driver
+                }
+            }
+        }
+    }
+    set shields {}
+    dict for {net driver} $nets {
+        set buffer [odb::dbInst_create [ord::get_db_block] $db_master [eco_unique shield [$net getName]]]
+        lappend ::eco_insts $buffer
+        [$buffer findITerm A] connect $net
+        set out [eco_new_net [$net getName]]
+        [$buffer findITerm Y] connect $out
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [dict exists $new_cells [$load getInst]]} {
+                move_pin $load $out
+            }
+        }
+        lappend shields [list $buffer $driver]
+    }
+    return $shields
 }
 
 # Count the change
