@@ -3,52 +3,52 @@ gve_slice,bench_beats_per_cycle,7.82
 gve_slice,bench_cycles,4004
 gve_slice,bench_first_beat_ns,695
 gve_slice,bench_last_beat_ns,3657
-gve_slice,cell_area_um2,6387.19
+gve_slice,cell_area_um2,6441.04
 gve_slice,core_area_um2,17779.1
 gve_slice,die_area_um2,18362.1
 gve_slice,excepted_endpoints,0
 gve_slice,exceptions,3
-gve_slice,hold_slack_ns,0.007519
+gve_slice,hold_slack_ns,0.008263
 gve_slice,period_ns,0.943
-gve_slice,power_mw,94.5281
-gve_slice,setup_slack_ns,0.015428
+gve_slice,power_mw,91.3929
+gve_slice,setup_slack_ns,0.013798
 gve_slice,synth_cells,32925
-gve_slice,timed_endpoints,43453
-gve_slice,wire_length_um,348656
+gve_slice,timed_endpoints,43488
+gve_slice,wire_length_um,341424
 gve_slice_eco,bench_beats_per_cycle,7.82
 gve_slice_eco,bench_cycles,4004
 gve_slice_eco,bench_first_beat_ns,695
 gve_slice_eco,bench_last_beat_ns,3657
-gve_slice_eco,cell_area_um2,6376.97
+gve_slice_eco,cell_area_um2,6435.23
 gve_slice_eco,core_area_um2,17779.1
 gve_slice_eco,die_area_um2,18362.1
-gve_slice_eco,eco_cells_added_and_moved,100
+gve_slice_eco,eco_cells_added_and_moved,150
 gve_slice_eco,excepted_endpoints,0
 gve_slice_eco,exceptions,3
-gve_slice_eco,hold_slack_ns,0.00752
+gve_slice_eco,hold_slack_ns,0.008513
 gve_slice_eco,period_ns,0.943
-gve_slice_eco,power_mw,94.5408
-gve_slice_eco,setup_slack_ns,0.000855
-gve_slice_eco,synth_cells,32935
-gve_slice_eco,timed_endpoints,44364
-gve_slice_eco,wire_length_um,350302
+gve_slice_eco,power_mw,91.4123
+gve_slice_eco,setup_slack_ns,-0.047745
+gve_slice_eco,synth_cells,33002
+gve_slice_eco,timed_endpoints,44409
+gve_slice_eco,wire_length_um,344100
 gve_top,bench_beats_per_cycle,7.82
 gve_top,bench_cycles,4004
 gve_top,bench_first_beat_ns,695
 gve_top,bench_last_beat_ns,3657
-gve_top,cell_area_um2,5594.78
+gve_top,cell_area_um2,5794.37
 gve_top,core_area_um2,139578
 gve_top,die_area_um2,141471
-gve_top,excepted_endpoints,844
+gve_top,excepted_endpoints,840
 gve_top,exceptions,7
-gve_top,hold_slack_ns,0.005087
+gve_top,hold_slack_ns,0.003956
 gve_top,max_delays_ns,7.829
 gve_top,period_ns,0.943
-gve_top,power_mw,422.959
-gve_top,setup_slack_ns,0.005138
-gve_top,synth_cells,22093
-gve_top,timed_endpoints,48735
-gve_top,wire_length_um,526651
+gve_top,power_mw,409.299
+gve_top,setup_slack_ns,-0.026854
+gve_top,synth_cells,22072
+gve_top,timed_endpoints,48746
+gve_top,wire_length_um,540778
 gve_top_eco,bench_beats_per_cycle,7.82
 gve_top_eco,bench_cycles,4004
 gve_top_eco,bench_first_beat_ns,695
