@@ -396,24 +396,33 @@ Revision A needs tiles padded to multiples of eight rows. Revision B, a
 functional ECO on revision A's final slice, lets a tile end on any row: each
 PC's low three row bits drive the accumulator write masks on the tile's last
 write and clear the unused ``res_lane_valid`` bits ("Haven-GVE interface",
-section Revision B). It adds 100 cells to each slice and moves none; the
-slice's pins, outline, abstract and clock tree are revision A's, and so is
-the whole top layout. Both revisions build from the same sources: ``eco/``
+section Revision B). The lane-valid bits are set at the inputs of the eight
+lane-valid registers, so the outputs keep revision A's register-driven arcs,
+and each descriptor slot is held until its tile's last group has been sent.
+It adds 192 cells to each slice (``eco-04``) and moves none; the slice's
+pins, outline, abstract and clock tree are revision A's, and so is the whole
+top layout. Both revisions build from the same sources: ``eco/``
 holds revision B's change as a patch that make applies to a copy.
 
 Not signed off
 --------------
 
-- Revision B: its slice fails sign-off on mutants alone (25 of 30 caught,
-  at least 85% needed), and its top on slack: the slices' ``res_lane_valid``
-  outputs come 237 ps later than revision A's, and the frozen top misses by
-  132.8 ps on them (``signoff-16b``, on top-route-12, the top's layout before
-  top-route-14).
-- Flat timing across the levels misses setup at SS by 25.7 ps on
-  top-route-14 (``u_split``'s segment data into slice 3), through the
-  views' missing derate above; sign-off times the top on the views.
-- The slice's utilization is 55.6%, over the plan's 52% within 3 points.
+No level is signed off on the current RTL (``slice-route-07``,
+``top-route-15``):
+
+- The slice's static drop at SS is 0.703% on VDD against its 0.6%, at the
+  accumulator SRAMs; its port skew, one leaf's clock slew and one net's slew
+  are over their limits.
+- The top misses setup by 26.9 ps at SS on slice 3's ``seg_ready``, its VSS
+  drop at SS is 2.663% against 2.4%, and its port skew is over its limit.
+- Flat timing across the levels misses setup at SS by 42.8 ps, partly
+  through the views' missing derate above.
+- The slice's utilization is 55.9%, over the plan's 52% within 3 points.
 - Every figure that passes through an SRAM rests on its typical view alone
   and is an estimate, IR drop included.
+- The latency table above and the hand-off views are from the layouts
+  before ``slice-route-07`` and ``top-route-15``; ``make views`` has not run
+  on these. The slice's own views of ``slice-route-07`` give 345.8, 253.6
+  and 200.0 ps at SS, TT and FF.
 
 The README's table of targets names the run of each figure.

@@ -950,7 +950,11 @@ Revision B
 Revision A needs tiles padded to multiples of eight rows. Revision B, the ECO,
 lets a tile end on any row. Each PC then uses the row count's low three bits to
 drive the accumulator write masks on the tile's last beat, and the drain clears
-the unused lane-valid bits. This is about 100 gates and six flops per slice.
+the unused lane-valid bits at the inputs of the lane-valid registers. Each
+descriptor slot is held until its tile's last group has been sent, so the
+bits stay with their tile whatever the descriptor port is offered. This is
+about 100 gates and five flops per slice, and a buffer for the new loads on
+each net that revision A timed (192 cells in all on ``eco-04``).
 
 The ECO has these limits:
 
@@ -963,9 +967,11 @@ Revision A is built so that the ECO stays within them:
 - The row count's low three bits are stored with each accepted descriptor. The
   slice holds two descriptors, so bits latched once per PC would belong to the
   next tile while the current tile's last group is still in flight.
+- Each lane-valid output has a register of its own, which the ECO gives a new
+  input, so the outputs keep their register-driven arcs into the top.
 - A last-group-of-tile mark is carried through the tags to the accumulators and
   the drain, so the masking logic knows which beat to mask with no new state.
-- Write masks and lane-valid outputs are driven by logic, one net per lane.
+- Write masks are driven by logic, one net per lane.
 - Clock leaves near the accumulators and the drain keep spare fanout.
 - The stitching script can insert flops into a chain.
 

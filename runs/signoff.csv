@@ -19,19 +19,19 @@ gve_slice_eco,bench_beats_per_cycle,7.82
 gve_slice_eco,bench_cycles,4004
 gve_slice_eco,bench_first_beat_ns,695
 gve_slice_eco,bench_last_beat_ns,3657
-gve_slice_eco,cell_area_um2,6435.23
+gve_slice_eco,cell_area_um2,6438.15
 gve_slice_eco,core_area_um2,17779.1
 gve_slice_eco,die_area_um2,18362.1
-gve_slice_eco,eco_cells_added_and_moved,150
+gve_slice_eco,eco_cells_added_and_moved,192
 gve_slice_eco,excepted_endpoints,0
 gve_slice_eco,exceptions,3
-gve_slice_eco,hold_slack_ns,0.008513
+gve_slice_eco,hold_slack_ns,0.008221
 gve_slice_eco,period_ns,0.943
-gve_slice_eco,power_mw,91.4123
-gve_slice_eco,setup_slack_ns,-0.047745
+gve_slice_eco,power_mw,91.413
+gve_slice_eco,setup_slack_ns,0.007213
 gve_slice_eco,synth_cells,33002
 gve_slice_eco,timed_endpoints,44409
-gve_slice_eco,wire_length_um,344100
+gve_slice_eco,wire_length_um,344218
 gve_top,bench_beats_per_cycle,7.82
 gve_top,bench_cycles,4004
 gve_top,bench_first_beat_ns,695
