@@ -74,6 +74,15 @@ top-trial-17    851b031    gve_top    final          -28.9     -1,042    +2.7   
 signoff-16b     41c86d5    gve_top    revision B     -132.8    -799.4    +2.6     \-        0       [46]
 top-route-14    64ed17f    gve_top    final          +5.5      0         +5.1     0         0       38,678 [47]
 signoff-17      64ed17f    gve_top    final          +5.1      0         +5.1     \-        0       38,678 [48]
+slice-route-07  c39ff89    gve_slice  final          +31.8     0         +7.0     0         1       44,724, 55.9% [49]
+signoff-18      c39ff89    gve_slice  final          +13.8     0         +8.3     \-        0       44,724 [50]
+cut-compare     c39ff89 *  gve_slice  views          \-        \-        \-       \-        \-      [51]
+slew-trial      c39ff89 *  gve_slice  hold ECO       \-        \-        \-       \-        1       [52]
+top-route-15    72d4e23    gve_top    final          -26.9     -1,326    +4.0     0         0       36,333, 53.3% [53]
+signoff-19      72d4e23    gve_top    final          -26.9     -1,326    +4.0     \-        0       36,333 [54]
+eco-04          4eb0455    gve_slice  revision B     +7.2      0         +6.0     0         0       192 added [55]
+signoff-18b     4eb0455    gve_slice  revision B     +7.2      0         +8.2     \-        0       192 added [56]
+signoff-19b     4eb0455    gve_top    revision B     -31.2     -1,840    +4.0     \-        0       36,333 [57]
 ==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
 
 From ``slice-cts-01`` on, slack and hold are with the built tree and placement
@@ -201,7 +210,18 @@ route repair and the timing ECO in a separate worktree with the scripts of
 ``64ed17f`` (their databases copied into the build folder), the hold ECO
 (no change) and the final stage through make; the flow's functional figures
 after the timing ECO; no overflow in a macro channel (``make
-route-report``). [48] SIGNOFF PASS, recorded, 36 minutes at 8 jobs.
+route-report``). [48] SIGNOFF PASS, recorded, 36 minutes at 8 jobs. [49] The RTL of ``5c4399d`` for the slice
+(unchanged from ``d419ec3``), from an empty build folder, 65 minutes at 8
+threads; the flow's figures after the hold ECO; the DRC column counts route
+repair's one marker (``runs/route-12.rst``). [50] SIGNOFF FAIL on ir, clocks
+and electrical, recorded. [51] The slice's views and sign-off's extraction
+with the cut layers at zero and at the kit's values: the same SPEF. [52] A
+slew step in the hold ECO, stopped on route repair's marker. [53] From an
+empty build folder on ``slice-route-07``'s views, about 75 minutes; the
+flow's functional figures after the hold ECO. [54] SIGNOFF FAIL on slack,
+ir, clocks and levels, recorded. [55] Revision B on ``slice-route-07``,
+every path at SS and FF after the ECO; 192 added, 0 moved. [56] SIGNOFF FAIL on ir, clocks and electrical as revision A, mutants open (83.3%), recorded.
+[57] Revision B's slices on ``top-route-15``: SIGNOFF FAIL on clocks, power and ir (the last two could not read the slice's report, which its own sign-off was writing), slack and levels open; recorded.
 
 A star marks RTL of that commit run with flow scripts from before they were
 committed.
@@ -256,6 +276,9 @@ The records in this folder, by title:
 - Closure, fourth pass: the slices' clocks for the channel inputs, the top
   signed off, flat timing against the views, and the global route's
   overflow rounds.
+- Layout of the reset and lane-valid fixes: both levels and revision B laid
+  out again from an empty build folder, sign-off at SS for the IR drop, the
+  cut resistances compared, and the revision B ECO's shield buffers.
 
 The pictures in ``runs/pictures`` are drawn by ``make pictures`` from the
 placed databases (``scripts/layout_boxes.tcl`` and

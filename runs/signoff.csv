@@ -53,17 +53,16 @@ gve_top_eco,bench_beats_per_cycle,7.82
 gve_top_eco,bench_cycles,4004
 gve_top_eco,bench_first_beat_ns,695
 gve_top_eco,bench_last_beat_ns,3657
-gve_top_eco,cell_area_um2,5610.02
+gve_top_eco,cell_area_um2,5794.37
 gve_top_eco,core_area_um2,139578
 gve_top_eco,die_area_um2,141471
 gve_top_eco,eco_cells_changed,0
-gve_top_eco,excepted_endpoints,844
+gve_top_eco,excepted_endpoints,840
 gve_top_eco,exceptions,7
-gve_top_eco,hold_slack_ns,0.002647
+gve_top_eco,hold_slack_ns,0.003956
 gve_top_eco,max_delays_ns,7.829
 gve_top_eco,period_ns,0.943
-gve_top_eco,power_mw,423.117
-gve_top_eco,setup_slack_ns,-0.13278
-gve_top_eco,synth_cells,22093
-gve_top_eco,timed_endpoints,48735
-gve_top_eco,wire_length_um,541557
+gve_top_eco,setup_slack_ns,-0.031238
+gve_top_eco,synth_cells,22072
+gve_top_eco,timed_endpoints,48746
+gve_top_eco,wire_length_um,540778

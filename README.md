@@ -13,41 +13,46 @@ macros.
 ![Placed top level: the four slices along the south edge, the west leg with
 its four SRAMs, the bus channel and the notch](runs/pictures/gve_top_placed.png)
 
-The picture is the top after detailed placement (run `top-route-11`, commit `40a41c0`; `top-route-12` to `top-route-14` keep its placement): slices in
+The picture is the top after detailed placement (run `top-route-15`, commit
+`72d4e23`): slices in
 light blue, SRAMs in orange, standard cells in dark blue (the channel ports'
 buffers in the band under the slices), the notch in dark grey and the bus
 channel in light grey.
 
-**Status: revision A, fourth closure pass. Both levels of revision A are
-signed off; revision B's slice is not yet, and neither is revision B's top.**
-The slice passed sign-off on `slice-route-06` (`signoff-15`, commit
-`d9f32f8`: setup +15.4 ps, hold +7.5 ps). The top passed on `top-route-14`
-(`signoff-17`, flow commit `64ed17f`: 29 checks, setup +5.1 ps at SS, hold +5.1 ps at FF), with no
-overflowing gcell in a macro channel (`make route-report` passes), and
-before it on `top-route-12` (`signoff-16`, `41c86d5`). The top's route
-repair aims each slice's clock later where the slice's channel inputs lack
-setup: a channel input passes one band buffer and nothing else, so only the
-clock can give it slack, and its check carries the derate over both levels'
-clock paths. The stages on extracted wires now read the SDC after the SPEF,
-so that the port budgets' reference register is the one sign-off chooses;
-chosen earlier, it stood 13.3 ps early and route repair over-fixed hold on
-`vu_res_ready` (`top-route-13`, -28.9 ps). The global route takes fifty rounds
-of overflow removal, which cleared the 4 gcells in the strip over slice 0
-(`runs/route-11.rst`). `top-route-14`'s route repair and timing ECO ran in a
-separate worktree with the committed scripts, and no `make signoff` from a
-clean checkout has run on this commit; since the stage driver changed, make
-rebuilds both levels. Open: flat timing misses setup at SS (-25.7 ps on
-`top-route-14`), mostly because the slice's Liberty views leave out the
-derate over the slice's own paths (`write_timing_model` ignores
-`set_timing_derate`), which sign-off cannot see; the slice's utilization is
-55.6% against 52% within 3 points; revision B's slice fails sign-off on
-mutants alone (25 of 30, its one survivor changes only the accumulator
-write masks, which show at no port), and revision B's top on slack
-(`signoff-16b`, on `top-route-12`: -132.8 ps, the slices' lane-valid
-outputs, which revision B's mask logic makes 237 ps later while the top is
-frozen). `make views` builds every hand-off view of both revisions
-(`doc/integration.rst`, section Hand-off views; written from `top-route-12`).
-The RTL is frozen (section RTL freeze).
+**Status: no level is signed off on the current RTL.** Commit `5c4399d`
+changed the RTL of both levels (the top's port handshakes and done events
+across a core reset, eight lane-valid registers in the slice, and revision
+B's descriptor hold), so both levels were laid out again from an empty build
+folder: `slice-route-07` and `top-route-15`, with revision B's ECO `eco-04`
+on that slice (`runs/route-12.rst`). Their sign-off runs all fail:
+
+- the slice (`signoff-18`): static IR drop at SS 0.703% on VDD and 0.664%
+  on VSS against 0.6%, at the accumulator SRAMs on its east edge; port skew
+  50.1 ps against 47.15 ps; clock slew 61.9 ps at TT on the lane-valid
+  registers' leaf; one net's slew 325.6 ps against 320 ps. Setup +13.8 ps,
+  hold +8.3 ps, routing, DRC and LVS pass.
+- the top (`signoff-19`): setup -26.9 ps at SS (slice 3's `seg_ready` into
+  `u_split`), because route repair aims the slices 39 ps late for their
+  channel inputs, which this slice's command-ready paths leave 33.6 to 48.4
+  ps short; VSS drop 2.663% against 2.4% at SS; port skew 53.1 ps on the
+  vector buffer's registers. Hold +4.0 ps, routing, DRC and LVS pass.
+- revision B's slice (`signoff-18b`): slack, frozen and equivalence pass,
+  192 cells added and none moved; it fails on the IR drop, clocks and slew
+  that it takes over from revision A, and mutants stay at 83.3%.
+- revision B's top (`signoff-19b`): the slices' lane-valid outputs, which
+  missed by 132.8 ps in `signoff-16b`, now meet; it fails on revision A's
+  setup path (-31.2 ps) and port skew.
+
+The earlier layouts `slice-route-06` (`signoff-15`) and `top-route-14`
+(`signoff-17`) passed sign-off on the RTL before `5c4399d`, with the static
+drop judged at TT; the limits now judge it at SS. With the cut layers at
+zero and at the kit's values, the slice's extraction writes the same SPEF,
+so its views did not change (`runs/route-12.rst`, run `cut-compare`). The
+runs were made target by target (`make slice-final`, `make top-final`, `make
+slice-revb`, `make top-revb-final`, then `signoff run` on each configuration
+and the own checks), not by one `make signoff`; the slice's final layout is
+that of its first hold ECO, since the stage's second run (`slew-trial`)
+stopped.
 
 ## Targets and results
 
@@ -55,37 +60,37 @@ Figures name the commit and the run that made them; the runs are recorded in
 `runs/` and their table is `runs/runs.rst`. Sign-off figures are from
 `signoff run` on the routed layout with extracted parasitics. The SRAMs have a
 typical view only, so every figure that passes through one is an estimate. The
-top's sign-off figures of `signoff-07` rest on the slice's views written from
-its final layout with extracted wires (`signoff-05`).
+top's sign-off figures rest on the slice's views written from its final
+layout with extracted wires.
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| function against the reference model, RTL | every bench run passes | 12 of 12 at both levels | `93846a4`, signoff-03, and CI | met |
-| throughput | at least 7.6 read beats per cycle | 7.82 | `93846a4`, signoff-03 | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels (one exclusion at the top, with its reason) | `93846a4`, signoff-03 and its top run | met, in CI |
-| mutants | 26 of 30, 14 of 20 in control | top 28 and 19; slice 27 and 19 | `93846a4`, signoff-03 and its top run | met; survivors in `runs/bench-02.rst` |
-| slice size | about 26,000 cells | 32,925 at synthesis; 46,409 placed: 22,953 logic, 7,932 scan flops, 2,205 clock tree, 2,348 taps, 512 ties, 1,545 port buffers, 5,619 hold buffers (20 of them the hold ECO's), 3,295 other repair (`scripts/cell_kinds.tcl`) | `d9f32f8`, slice-route-06 | over the estimate, reported |
-| top size | about 14,000 cells of its own | 20,927 at synthesis; 38,678 placed: 13,555 logic, 7,343 scan flops, 1,009 clock tree, 4,311 taps, 2 ties, 4,855 port buffers, 2,622 hold buffers, 4,981 other repair (`make sizes`) | `64ed17f`, top-route-14 | over the estimate, reported |
-| setup slack, slice | 0 at SS, both modes | +15.4 ps at SS (func) | `d9f32f8`, signoff-15 | met |
-| hold slack, slice | 0 at SS, TT and FF | +7.5 ps, after the hold ECO stage's 20 buffers (7 ps margin, for the top's flat timing) | `d9f32f8`, slice-route-06, signoff-15 | met |
-| setup and hold, top | 0 | setup +5.1 ps at SS (func, `pc1_cmd_ready` into slice 0); the channel inputs +5.1 to +10.6 ps (from -18.5 on top-trial-16); hold +13.8 ps at SS, +11.9 ps at TT, +5.1 ps at FF | `64ed17f`, top-route-14, signoff-17 | met |
-| cross-level clock skew | within 5% of the period (47 ps) | 24.5 ps at SS (slice 3), 15.5 ps at FF (slice 1), on the final layouts with extracted wires | `64ed17f`, `make clock-report` on top-route-14 | met |
-| slice routing | no violation, no overflow | 0 overflow in the global routes and route repair's; detailed route and the hold ECO's route clean; no violation at a macro pin (`make route-report` reads route repair's global route, not the hold ECO's) | `d9f32f8`, slice-route-06 | met at route repair; open: the route report does not yet read the final stage's global route |
-| top routing | no violation, no overflow | no overflowing gcell in a macro channel (the database keeps six stale congestion markers outside them, from rounds that the route's final rounds cleared); route repair's incremental route of 2,279 nets without overflow; detailed routes clean; no violation at a macro pin (`make route-report`). On top-route-12, with ten rounds of overflow removal, 4 gcells in the strip over slice 0 | `64ed17f`, top-route-14 | met |
-| slice utilization | 52% | 55.6% routed, by `make targets` (slice-route-06, 5,619 hold buffers, most of them for the channel inputs' hold margin) | `64ed17f`, `make targets` on slice-route-06 | open: 0.6 points over the 3-point band |
-| top logic utilization | 54% | 52.4% routed, by `make targets` | `64ed17f`, `make targets` on top-route-14 | met |
+| function against the reference model, RTL | every bench run passes | 16 of 16 items at the top and 15 of 15 at the slice (12 runs each, `done_reset` in the core-reset run); revision B's own bench 14 of 14 runs | `72d4e23`, signoff-19 and signoff-18; `make eco-bench` | met |
+| throughput | at least 7.6 read beats per cycle | 7.82 | `72d4e23`, signoff-19 | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `72d4e23`, signoff-19 and signoff-18 | met, in CI |
+| mutants | 26 of 30, 14 of 20 in control | top 93.3% and 95% in control; slice 90% and 95% | `72d4e23`, signoff-19 and signoff-18 | met |
+| slice size | about 26,000 cells | 30,999 at synthesis; 44,724 placed | `c39ff89`, slice-route-07 | over the estimate, reported |
+| top size | about 14,000 cells of its own | 20,911 at synthesis; 36,333 placed | `72d4e23`, top-route-15 | over the estimate, reported |
+| setup and hold, slice | 0 at SS; hold 0 at SS, TT and FF | setup +13.8 ps at SS (`pc0_cmd_ready` into a scheduler clock gate); hold +8.3 ps at FF | `c39ff89`, slice-route-07, signoff-18 | met |
+| setup and hold, top | 0 | setup -26.9 ps at SS, 107 endpoints (slice 3's `seg_ready` into `u_split`); hold +8.4 ps at SS, +4.0 ps at FF | `72d4e23`, top-route-15, signoff-19 | open |
+| port skew | at most 5% of the period at the port registers | slice 50.1 ps; top 53.1 ps at SS (`u_vecbuf`'s beat address) | signoff-18, signoff-19 | open |
+| cross-level clock skew | within 5% of the period (47 ps) | 38.2 ps at SS (slice 3) | `72d4e23`, `make clock-report` on top-route-15 | met |
+| slice routing | no violation, no overflow | no overflow; route repair's detailed route left one spacing marker (`net218` to VDD on M3), outside the macro pins; sign-off's routing and DRC checks pass | `c39ff89`, slice-route-07 | open: one router marker |
+| top routing | no violation, no overflow | no overflow in any macro channel; detailed routes clean (`make route-report`) | `72d4e23`, top-route-15 | met |
+| slice utilization | 52% | 55.9% routed (`make targets`) | `c39ff89`, slice-route-07 | open: 0.9 points over the 3-point band |
+| top logic utilization | 54% | 53.3% routed (`make targets`) | `72d4e23`, top-route-15 | met |
 | channels between slices | at most 12 um | 10.044 um | top-place-01 | met |
-| SLVT share | at most 25% of cells | 2.04% slice, 4.33% top | `64ed17f`, `make targets` on top-route-14 | met |
-| IR drop, sum of levels | at most 3% per rail | VDD 0.569% slice + 1.900% top = 2.468%; VSS 0.538% + 2.231% = 2.769%, fed from the bumps; estimates, since the SRAMs' power is only what their views state | `64ed17f`, `make targets` on top-route-14 (signoff-15 and signoff-17) | met |
-| DRC and LVS, slice | clean | clean | `46194e4`, signoff-12 | met |
-| DRC and LVS, top | clean | lvs 7 of 7 items; drc 3 of 3 items on the deck's sample of windows | `64ed17f`, signoff-17 | met, DRC on a sample |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; recorded | `d9f32f8`, signoff-15 | met |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, slack, electrical, clocks, levels, routing, drc, lvs and ir among them; recorded. Also top-route-12 (`41c86d5`, signoff-16) | `64ed17f`, top-route-14, signoff-17 | met |
-| sign-off, revision B slice | SIGNOFF PASS, at most 250 cells added and moved | SIGNOFF FAIL on mutants alone: 25 of 30 caught (83.3%, at least 85%); the one revision B survivor changes only the accumulator write masks, which show at no port and which sign-off's bench may not watch (the own bench kills it); 28 checks pass, slack (setup +0.9 ps, hold +7.5 ps), frozen and equivalence among them; 100 added, 0 moved; recorded | `7140d19`, eco-03, signoff-15b | open |
-| sign-off, revision B top | SIGNOFF PASS, nothing of the top's own changed | SIGNOFF FAIL on slack: setup -132.8 ps at SS on the slices' `res_lane_valid` outputs into `u_tree` (14 endpoints), which revision B's slice puts 237 ps later than revision A's; levels open on the revision B slice; 28 checks pass, frozen (0 cells changed), bench, equivalence, drc, lvs and ir among them; hold +2.6 ps; recorded | `41c86d5`, top-route-12 with revision B's slices, signoff-16b | open |
-| flat timing across the hierarchy | 0 | with sign-off's SDC of each mode and corner: setup -25.7 ps at SS (func; `u_split`'s segment data into slice 3), TNS -490.9 ps; +190.0 ps at FF; hold +9.8 ps at SS and +4.8 ps at FF; shift met in both corners. The slice's Liberty views leave out the derate over the slice's own paths (18.6 ps on the worst channel input of top-route-12) | `64ed17f`, `make flat-sta` on top-route-14 | open |
-| scan shift through every chain | every chain shifts | every chain of both levels shifts with no mismatch on the final netlists (2 chains in the slice, 9 at the top) | `64ed17f`, `make scan-sim` on top-route-14 | met |
-| four-state simulation | no control output unknown after reset | no control output unknown after reset, on the RTL and on the synthesized netlists (`make xcheck`) | `64ed17f`, on top-route-14's build | met |
+| SLVT share | at most 25% of cells | 2.18% slice, 5.38% top | `make targets` on top-route-15 | met |
+| IR drop at SS | slice 0.6%, top 2.4%, sum 3% per rail | slice VDD 0.703%, VSS 0.664%; top VDD 2.267%, VSS 2.663%; sums 2.970% and 3.326%; estimates, since the SRAMs' power is only what their views state | signoff-18, signoff-19, `make targets` | open |
+| slew | 320 ps | 325.6 ps at 5 pins of one slice net | signoff-18 | open |
+| DRC and LVS | clean | both levels: lvs 7 of 7 items, drc 3 of 3 items (the top on the deck's sample of windows) | signoff-18, signoff-19 | met, the top's DRC on a sample |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL on ir, clocks and electrical; 25 checks pass; recorded | `c39ff89`, slice-route-07, signoff-18 | open |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on slack, ir, clocks and levels; 25 checks pass; recorded | `72d4e23`, top-route-15, signoff-19 | open |
+| sign-off, revision B slice | SIGNOFF PASS, at most 250 cells added and moved | SIGNOFF FAIL on ir, clocks and electrical, which it takes over from revision A, and mutants 83.3% (25 of 30, at least 85%; the revision B survivor changes only the accumulator write masks, which show at no port); 25 checks pass, slack (setup +7.2 ps, hold +8.2 ps), frozen and equivalence among them; 192 added, 0 moved; recorded | `4eb0455`, eco-04, signoff-18b | open |
+| sign-off, revision B top | SIGNOFF PASS, nothing of the top's own changed | SIGNOFF FAIL: slack open (setup -31.2 ps at SS, 129 endpoints, slice 3's `seg_ready` into `u_split` as in revision A; the slices' `res_lane_valid` arcs now within 1 ps of revision A's, where signoff-16b missed by 132.8 ps on them), clocks (port skew as revision A), levels open, and power and ir could not run because the revision B slice's own sign-off emptied its report while this run read it; a run of those two alone on the same layout: power passes, ir VSS 2.663% as revision A; 25 checks pass, frozen (nothing of the top changed), bench, equivalence, drc and lvs among them; recorded | `4eb0455`, top-route-15 with revision B's slices, signoff-19b | open |
+| flat timing across the hierarchy | 0 | with sign-off's SDC of each mode and corner: setup -42.8 ps at SS (func), TNS -4,199 ps; +184.7 ps at FF; hold +8.4 ps at SS and +4.0 ps at FF; shift met | `make flat-sta` on top-route-15 | open |
+| scan shift through every chain | every chain shifts | every chain of both levels shifts with no mismatch on the final netlists (2 in the slice, 9 at the top) | `make scan-sim` on top-route-15 | met |
+| four-state simulation | no control output unknown after reset | none unknown on the RTL and on the synthesized netlists (`make xcheck`); on the final netlists (`make xcheck-final`) the check's tile does not end within 4,000 cycles with the top's final netlist, not yet traced | `72d4e23`, top-route-15 | met on RTL and synthesis; final netlists open |
 | outline | about 478 x 222 um | 534.006 x 264.924 um, with a 12-row port band under the slices | `f24400e`, top-route-04 | larger: the slice is 123.9 x 148.2 um |
 
 ## RTL freeze
@@ -109,6 +114,24 @@ each with the report that asked for it:
 
 The two ready ports still arrive late at the top, now at the registers' D
 pins: see the top's slack in `runs/signoff-03.rst`.
+
+Two design bugs changed the RTL again, each with a test of the bench that
+failed before the change and passes after it:
+
+- DONE missed a tile whose last result left as a core reset took effect
+  (`done_reset`: 5 of 8 cases missed). The top's port handshake registers
+  now take their reset a cycle ahead of the logic behind them, which takes a
+  third synchronizer stage in step with the slices, and the done events and
+  the AXI phase are cleared by the AXI reset alone (`5c4399d`).
+- Revision B's slice gave a tile's last group the lane-valid bits of the
+  descriptor taken two tiles later (`tile_overlap`, slice-alone bench: both
+  sequences failed). Revision B holds a retired descriptor slot until its
+  last group has been sent, and sets the lane-valid bits at the registers'
+  inputs; revision A keeps one register for each lane-valid output for this
+  (`d419ec3`, `5c4399d`).
+
+The hold ECO's slew step of run `slew-trial` did not route clean and is not
+in the flow.
 
 ## Tools
 
