@@ -216,10 +216,7 @@ proc match_registers {} {
         set stem [register_stem [db_name $cell]]
         set found [lmap inst $lost {expr {[register_stem [$inst getName]] eq $stem ? $inst : [continue]}}]
         if {[llength $found] == 1} {
-            set inst [lindex $found 0]
-            set ::eco_register($cell) $inst
-            set lost [lsearch -all -inline -not -exact $lost $inst]
-            puts "eco: register $cell is [$inst getName] of the database"
+            set lost [pair_register $cell [lindex $found 0] $lost]
         } else {
             lappend still $cell
         }
@@ -237,10 +234,7 @@ proc match_registers {} {
             error "eco: register $cell of the new netlist matches [llength $found] registers of the database"
         }
         if {[llength $found]} {
-            set inst [lindex $found 0]
-            set ::eco_register($cell) $inst
-            set lost [lsearch -all -inline -not -exact $lost $inst]
-            puts "eco: register $cell is [$inst getName] of the database"
+            set lost [pair_register $cell [lindex $found 0] $lost]
         } else {
             lappend added $cell
         }
@@ -249,6 +243,13 @@ proc match_registers {} {
         error "eco: [llength $lost] registers of the database are not in the new netlist: [lmap inst [lrange $lost 0 9] {$inst getName}]"
     }
     return $added
+}
+
+# Pair a new register with a database register; returns the unpaired rest
+proc pair_register {cell inst lost} {
+    set ::eco_register($cell) $inst
+    puts "eco: register $cell is [$inst getName] of the database"
+    return [lsearch -all -inline -not -exact $lost $inst]
 }
 
 # Strip the cell type from a register's name
