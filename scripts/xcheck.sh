@@ -36,14 +36,21 @@ case $mode in
 
         # write stand-ins for the cells the kit has no model of
         # The kit models RVT cells only, and repair and filling use LVT and SLVT ones as well.
+        # Registers and clock gates come from Liberty too, in every flavour: the stand-ins update
+        # their state with nonblocking assignments, while the kit's primitives update theirs at once,
+        # so that behind a routed clock tree, in zero delay, a register clocked a few buffers later
+        # than its neighbour took the neighbour's new value. The kit's sequential models then keep
+        # only the cells that Liberty cannot give (asynchronous clear or preset).
         combinational_models=("$cells"/asap7sc7p5t_{SIMPLE,INVBUF,AO,OA}_RVT_TT_201020.v "$cells/empty.v")
-        kit_models=("${combinational_models[@]}" "$sequential_models")
         platform=$FLOW_HOME/platforms/asap7
         cell_lefs=("$platform"/lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef)
-        "${PYTHON:-python3}" "$repo/scripts/cell_models.py" "${kit_models[@]/#/--exclude=}" "${cell_lefs[@]/#/--lef=}" \
+        "${PYTHON:-python3}" "$repo/scripts/cell_models.py" "${combinational_models[@]/#/--exclude=}" "${cell_lefs[@]/#/--lef=}" \
             "$platform"/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{RVT,LVT,SLVT}_TT_nldm_*.lib* > "$outdir/cells.v"
-        sources+=("${combinational_models[@]}" "$outdir/cells.v" "$outdir/gve_top.v" "$slice_netlist"
-                  "$repo"/rtl/models/*.v)
+        perl -0pe 'BEGIN { open(my $f, "<", shift) or die; local $/; my $t = <$f>; %seen = map { $_ => 1 } $t =~ /^module\s+(\w+)/mg }
+                   s/^module\s+(\w+)\b.*?^endmodule\b[^\n]*\n/$seen{$1} ? "" : $&/gmse' \
+            "$outdir/cells.v" "$sequential_models" > "$outdir/sequential_rest.v"
+        sources=("$outdir/sequential_rest.v" "${combinational_models[@]}" "$outdir/cells.v" "$outdir/gve_top.v"
+                 "$slice_netlist" "$repo"/rtl/models/*.v)
         ;;
     *)
         echo "xcheck: FAIL unknown mode $mode"
