@@ -38,12 +38,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Channel ports meet the top's pc ports through a buffer in the top's port band, so they take the
-# top's 377 ps and the band's 25 ps. Inputs also hold 30 ps past the slice's own reference: at the
-# top the reference register's early clock and the capturing register's late clock both run through
-# the top's trunk, which the slice alone does not see.
-set_input_delay {*}$outside -max 402 $channel_inputs
+# top's 377 ps and the band's 45 ps: the band's BUFx4 took 41.8 ps at SS between pc7_cmd_ready and
+# slice 3 on top-route-15. Inputs take 18 ps more, for the setup margin that the top's route repair
+# keeps on them (15 ps) and the slice's timing view: with 402 ps the command-ready inputs into the
+# schedulers' clock gates met here with 37.8 ps and lacked 33.6 to 48.4 ps at the top, which then
+# clocked the slices later and lost that much on their north outputs. Inputs also hold 30 ps past the
+# slice's own reference: at the top the reference register's early clock and the capturing
+# register's late clock both run through the top's trunk, which the slice alone does not see.
+set_input_delay {*}$outside -max 440 $channel_inputs
 set_input_delay {*}$outside -min -30 $channel_inputs
-set_output_delay {*}$outside -max 402 $channel_outputs
+set_output_delay {*}$outside -max 422 $channel_outputs
 set_output_delay {*}$outside -min 0 $channel_outputs
 
 # North ports face top registers across the bus channel, up to 300 um away for slices 2 and 3. The top's

@@ -378,7 +378,7 @@ top ``vu_``                              470 ps      470 ps      10 fF      ``cl
 top ``axi_``                             940 ps      940 ps      4 fF       ``axi_clk``
 top ``scan_in``, ``scan_out``            300 ps      300 ps      4 fF       ``clk``, chain 8
                                                                             ``axi_clk``
-slice ``pc0_``, ``pc1_``                 402 ps      402 ps      4 fF       ``clk``
+slice ``pc0_``, ``pc1_``                 440 ps      422 ps      4 fF       ``clk``
 slice ``tile_``, ``cfg_``, ``seg_``,     300 ps      300 ps      4 fF       ``clk``
 ``res_``, scan
 =======================================  ==========  ==========  =========  ================

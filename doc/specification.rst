@@ -813,11 +813,15 @@ for an output. The budget gives it 300 ps, which leaves room for via stacks,
 detours and a wire longer than the estimate.
 
 The band's share of a channel path is the port's wire, the band buffer and the
-wire on to the slice pin. On the routed top of ``top-route-05``, where every
-channel input still had its band buffer, these took up to 17.2 ps at SS with
-the derate (``pc7_cmd_ready``). The slice's channel budget adds 25 ps for the
-band to the top's 377 ps, in and out, which also covers a hold buffer's
-worth of detour in the band.
+wire on to the slice pin. On the routed top of ``top-route-15`` the band's
+``BUFx4_ASAP7_75t_R`` took 41.8 ps at SS between ``pc7_cmd_ready`` and slice 3.
+The slice's channel budget adds 45 ps for the band to the top's 377 ps, 422
+ps, for its outputs. Its inputs take 440 ps: the command-ready inputs run
+into the schedulers' clock gates, which are clocked about 180 ps ahead of the
+slice's registers, and the top's route repair keeps 15 ps of setup margin on
+them, on the slice's timing view. With 402 ps they met with 37.8 ps in the
+slice alone on ``slice-route-07`` and lacked 33.6 to 48.4 ps at the top, which
+then clocked the slices that much later and lost it on their north outputs.
 
 Hold at the channel inputs needs a margin of its own. At the top the port's
 reference register and the slice's capturing register are both clocked
@@ -841,7 +845,7 @@ top's registers and wires ahead of them give more than that margin.
 ==================================================  =========  =========  =====================
 slice ports                                         input      output     left to the slice
 ==================================================  =========  =========  =====================
-``pc0_``, ``pc1_`` (south)                          402 ps     402 ps     513 ps
+``pc0_``, ``pc1_`` (south)                          440 ps     422 ps     475/493 ps
 ``tile_``, ``cfg_``, ``seg_``, ``res_`` (north)     300 ps     300 ps     615 ps
 ==================================================  =========  =========  =====================
 

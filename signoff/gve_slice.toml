@@ -25,8 +25,8 @@ model = ["rtl/models/fakeram_256x128.v"]
 # specification's section on port budgets derives both.
 [[timing.port]]
 name = "pc*"
-input_ns = [0.0, 0.402]
-output_ns = [0.0, 0.402]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.422]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -60,8 +60,8 @@ model = ["rtl/models/fakeram_256x128.v"]
 # carry the top's 377 ps and the band's 25 ps. The specification's section on port budgets derives both.
 [[timing.port]]
 name = "pc*"
-input_ns = [0.0, 0.402]
-output_ns = [0.0, 0.402]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.422]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -28,6 +28,7 @@ detailed_placement
 # A margin of 30 ps against sign-off's 47 leaves room for routing.
 set ::clock_tree_built 1
 align_port_registers clk 30.0
+split_slow_clock_nets 55.0
 detailed_placement
 
 # Read the port budgets again against the built tree

@@ -23,10 +23,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Reach the macros
 # Their VDD and VSS rails are on M4: M5 straps cross them and join the M6 straps above. The straps are
-# 1.35 um apart: at 2.7 um OpenROAD's static analysis (default activity, 50 mW of macros) put 4.1 mV of
-# drop at the accumulator macros, nearly the slice's 4.2 mV share, and at 1.35 um 2.6 mV.
+# 0.675 um apart. Sign-off's drop at SS (signoff-18, macros at their Liberty power plus the
+# specification's 3 mW, 8.8 mW an accumulator macro) was 4.43 mV on VDD and 4.18 mV on VSS at the
+# accumulator macros with straps 1.35 um apart, against 3.78 mV (0.6%). The same analysis of the
+# macros alone on the power stage's grid read the same 4.43 mV; M6 straps twice as dense over the
+# macros took it to 4.24 mV, M5 straps 0.216 um wide to 2.79 mV and M5 straps 0.675 um apart to
+# 2.77 mV (VSS 2.83 mV), so the drop lies in the M4-to-M5 vias and the M5 straps.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macros -halo [lrepeat 4 $macro_halo] -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 0.675 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -7,6 +7,7 @@
 #                                   nearest leaf buffer with flip-flops below its old net
 #   merge_chained_gates             fold a clock gate that drives nothing but another clock gate into it
 #   report_clock_tree FILE          insertion delay and skew at the registers, per corner, into FILE
+#   split_slow_clock_nets LIMIT     give the far half of a slow tree net's sinks a buffer of their own
 
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
 
@@ -115,6 +116,86 @@ proc attach_macro_clocks {detached} {
         $buffer setPlacementStatus PLACED
         puts "clock: [$inst getName] on [$buffer getName], driven from [$parent getName]"
     }
+}
+
+# The tree builder hangs some registers on an upper net of the tree beside its leaf buffers, and the
+# port alignment lifts late port registers onto such nets. On slice-route-07, 42 registers and 7 leaf
+# buffers shared one BUFx12f net 27 um across, and the furthest clock pins slewed 61.9 ps at TT
+# against sign-off's 60; after the alignment of the next run the same net read 83 ps at SS on placement
+# estimates. A tree net whose slowest clock pin is slower than LIMIT ps at SS gets the strongest
+# buffer as its driver. If it has that already, the sinks more than half its reach from the driver
+# get a copy of that driver, fed from the same net and placed at their centre, so that their clock
+# comes about as late as before. Call it with the tree built and clocks propagated; the placement is
+# legalized afterwards.
+proc split_slow_clock_nets {limit} {
+    set block [ord::get_db_block]
+    set strongest BUFx12f_ASAP7_75t_R
+    set master [[ord::get_db] findMaster $strongest]
+    estimate_parasitics -placement
+    set slow {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin slew_max] > $limit} {
+            dict set slow [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+        }
+    }
+    set split 0
+    foreach name [dict keys $slow] {
+        set net [$block findNet $name]
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        if {[[$driver getInst] getMaster] ne $master} {
+            [$driver getInst] swapMaster $master
+            puts "clock: $name's driver [[$driver getInst] getName] upsized"
+            continue
+        }
+        set feed [[[$driver getInst] findITerm A] getNet]
+        if {$feed eq "NULL"} {
+            continue
+        }
+        lassign [inst_center [$driver getInst]] dx dy
+        set reach 0
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver || ![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [inst_center [$iterm getInst]] x y
+            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            lappend sinks [list $iterm $distance $x $y]
+            set reach [expr {max($reach, $distance)}]
+        }
+        set far {}
+        set sx 0.0
+        set sy 0.0
+        foreach sink $sinks {
+            lassign $sink iterm distance x y
+            if {$distance > $reach / 2.0} {
+                lappend far $iterm
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+            }
+        }
+        if {[llength $far] < 2} {
+            continue
+        }
+        set copy [odb::dbInst_create $block $master "clkbuf_split_$split"]
+        [$copy findITerm A] connect $feed
+        set branch [odb::dbNet_create $block "clknet_split_$split"]
+        $branch setSigType CLOCK
+        [$copy findITerm Y] connect $branch
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        $copy setLocation [expr {round($sx / [llength $far])}] [expr {round($sy / [llength $far])}]
+        $copy setPlacementStatus PLACED
+        puts [format "clock: %s split, %d of %d sinks beyond %.1f um on %s" $name [llength $far] [llength $sinks] \
+            [expr {$reach / 2.0 / [$block getDbUnitsPerMicron]}] [$copy getName]]
+        incr split
+    }
+    puts "clock: $split slow tree nets split"
 }
 
 proc report_clock_tree {file} {

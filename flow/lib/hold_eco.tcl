@@ -247,7 +247,55 @@ puts "hold eco: before, $before"
 set report [open $report_file a]
 puts $report "hold eco: before, $before"
 close $report
-if {![dict size $misses]} {
+
+# The signal nets of the router's markers
+proc marker_net_names {file} {
+    if {![file exists $file]} {
+        return {}
+    }
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni {VDD VSS} && $name ni $nets} {
+            lappend nets $name
+        }
+    }
+    return $nets
+}
+
+# A net or cell of the router's report, whose names escape brackets and slashes
+proc find_named {kind name} {
+    set design [ord::get_db_block]
+    set found [$design find$kind $name]
+    if {$found eq "NULL"} {
+        set found [$design find$kind [string map {\\ ""} $name]]
+    }
+    return $found
+}
+
+# Remove the signal wires of NETS; returns how many had wires
+proc clear_wires {nets} {
+    set cleared 0
+    foreach net $nets {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
+# Route again the nets that route repair left with markers
+# Route repair's detailed route of slice-route-08 ended its 19 rounds with 11 spacing markers at the
+# west end of the port band, 10 of them against the supply's via stacks on M3; the stage before it had
+# left one (slice-route-07). Those nets lose their wires here and are routed with the buffers' nets.
+set marker_nets [marker_net_names build/$block/reports/route_repair_drc.rpt]
+if {[llength $marker_nets]} {
+    puts "hold eco: route repair left markers on [llength $marker_nets] nets: $marker_nets"
+}
+if {![dict size $misses] && ![llength $marker_nets]} {
     puts [format "hold eco: no endpoint under %.1f ps of hold slack at SS or FF; layout unchanged" $hold_margin]
     report_stage $report_file
     return
@@ -355,7 +403,7 @@ for {set round 0} {$round < $max_rounds && [dict size $misses]} {incr round} {
 file delete $eco_spef
 set added [llength $buffers]
 puts "hold eco: $added buffers added"
-if {!$edits} {
+if {!$edits && ![llength $marker_nets]} {
     puts "hold eco: no buffer could be placed; layout unchanged"
     report_stage $report_file
     return
@@ -409,6 +457,15 @@ foreach net [$design getNets] {
         lappend rerouted $name
     }
 }
+foreach name $marker_nets {
+    set net [find_named Net $name]
+    if {$net eq "NULL"} {
+        error "hold eco: route repair's marker names net $name, which the layout does not hold"
+    }
+    if {[clear_wires [list $net]]} {
+        lappend rerouted [$net getName]
+    }
+}
 puts "hold eco: [llength $rerouted] nets routed again"
 
 # Route the changed nets globally
@@ -435,28 +492,6 @@ proc access_failure_pin {log} {
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
     return [expr {[llength $pins] ? [lindex $pins end] : ""}]
 }
-# A net or cell of the router's report, whose names escape brackets and slashes
-proc find_named {kind name} {
-    set design [ord::get_db_block]
-    set found [$design find$kind $name]
-    if {$found eq "NULL"} {
-        set found [$design find$kind [string map {\\ ""} $name]]
-    }
-    return $found
-}
-
-# Remove the signal wires of NETS; returns how many had wires
-proc clear_wires {nets} {
-    set cleared 0
-    foreach net $nets {
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
-    }
-    return $cleared
-}
-
 proc count_markers {} {
     global drc_report
     if {![file exists $drc_report]} {
@@ -472,6 +507,7 @@ set route_input $work/${stage}_unrouted.odb
 set routed $work/${stage}_routed.odb
 set routed_rc $work/${stage}_routed_rc.odb
 set restarts 0
+set marker_restarts 0
 while 1 {
     write_db $route_input
     file delete $drc_report $routed $routed_rc
@@ -481,7 +517,15 @@ while 1 {
         SDC=$::env(SDC) CORNER=SS TREE_BUILT=1 \
         openroad -exit -no_init -threads $flow_threads flow/lib/stage.tcl > $log 2>@1} message]
     if {!$failed && [file exists $routed] && [file exists $routed_rc]} {
-        break
+        # Markers left: their nets lose their wires too and the route runs again, twice at most
+        set left [marker_net_names $drc_report]
+        if {![llength $left] || $marker_restarts >= 2} {
+            break
+        }
+        incr marker_restarts
+        set nets [lmap name $left {find_named Net $name}]
+        puts "hold eco: markers on [join $left {, }]; [clear_wires $nets] nets lose their wires, marker restart $marker_restarts"
+        continue
     }
     set pin [access_failure_pin $log]
     if {$pin eq ""} {

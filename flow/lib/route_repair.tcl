@@ -41,6 +41,10 @@ repair_design -slew_margin 20 -cap_margin 20
 allow_repair_flavors
 repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 12 -setup_margin 10
+# Sizing up a net's loads slows its edges, so slew and capacitance are repaired once more: on
+# slice-route-07 the QN net of u_accum1/data_q[104], an SDFHx1, went from 218 ps at the start of this
+# stage to 326 ps after it, against the Liberty limit of 320.
+repair_design -slew_margin 20 -cap_margin 20
 join_fence_hold_buffers
 detailed_placement
 

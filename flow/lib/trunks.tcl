@@ -213,10 +213,14 @@ proc align_port_registers {clock window} {
     }
 
     # Pad in rounds, since a chain's delay is only estimated beforehand
+    # The last round only lifts: on slice-route-07 the third and last padding round left two of
+    # u_sched0's wdata registers 38.4 ps late behind a chain legalized 10 um away, out of the port
+    # band's fence, and sign-off read them 48.0 ps late against 47.15.
     set_propagated_clock [all_clocks]
     set step 16.0
     set padded 0
-    for {set round 0} {$round < 3} {incr round} {
+    set rounds 5
+    for {set round 0} {$round < $rounds} {incr round} {
         estimate_parasitics -placement
         set mean [mean_clock_arrival $clock SS]
         set groups {}
@@ -224,7 +228,7 @@ proc align_port_registers {clock window} {
         foreach inst $registers {
             set pin [$inst findITerm CLK]
             set early [expr {$mean - [pin_arrival $pin]}]
-            if {$early > $window} {
+            if {$early > $window && $round < $rounds - 1} {
                 set count [expr {max(1, int(round($early / $step)))}]
                 dict lappend groups [list [[$pin getNet] getName] $count] $pin
             } elseif {-$early > $window} {
