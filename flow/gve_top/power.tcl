@@ -14,7 +14,14 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 5.12 -offset 2.0
+# The M7 straps repeat every 4.32 um, which divides the slices' pitch of 133.92 um, and each slice's
+# middle falls between a VSS strap and the VDD strap east of it. Sign-off feeds a slice's current at
+# the middle of each of its M6 supply pins. With straps every 5.12 um each slice sat differently on
+# them, and on top-route-15 the M6 pin between that point and the nearest M7 crossing (up to 2.9 um)
+# carried most of the drop: 16.8 mV on VSS at slice 2, 11.0 mV at slice 0 (signoff-19). The same
+# analysis of the slices and SRAMs alone on the power stage's grid read 16.8 mV on VSS and 14.3 mV on
+# VDD with the old straps, and 11.5 and 12.0 mV with these.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 4.32 -offset 3.186
 # M8 and M9 are 2.0 um straps (the layers' widest) at 1.0 um spacing (the deck's least beside a long
 # edge), 6 um apart: 67% more metal than the 1.6 um straps at 8 um of top-route-05, whose static drop
 # at sign-off was 2.81% on VSS and 2.40% on VDD against the top's 2.4%. On that routed layout, with

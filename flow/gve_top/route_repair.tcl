@@ -75,11 +75,13 @@ rebalance_block_trunks $slice_pins $slice_latency eco $input_needs
 
 set design [ord::get_db_block]
 
-# Pad the early port registers
+# Pad the early port registers, lift the late ones
 # The tree stage padded them on placement estimates; on the extracted wires, any port register of
 # clk that comes more than 35 ps before the mean register arrival at SS, against sign-off's 47.2,
-# is padded again.
-pad_early_port_registers 35.0 16.0 route
+# is padded again, and any that comes more than 38 ps after it is lifted. At the tree stage, on
+# placement estimates, 113 of the 395 port registers read more than 30 ps late, where sign-off of
+# top-route-15 found 32 more than 47.2 ps late, so lifting waits for the extracted wires.
+pad_early_port_registers 35.0 16.0 route 38.0
 
 # Upsize the leaf buffers of slow clock pins
 # As on the slice: each leaf buffer that drives a clock pin slower than 55 ps at SS gets the strongest

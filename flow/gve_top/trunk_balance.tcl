@@ -224,8 +224,11 @@ proc top_port_registers {clock} {
 # Each port register of clk whose clock pin comes more than WINDOW ps before the mean register arrival
 # at SS, on the parasitics as they stand, gets a chain of port alignment buffers (16 ps each) that
 # brings it to about TARGET ps before the mean. Registers on one leaf net that need the same count
-# share a chain; TAG names the chains.
-proc pad_early_port_registers {window target tag} {
+# share a chain; TAG names the chains. A port register that comes more than LATE ps after the mean,
+# when given, takes its clock from above its leaf buffer: on top-route-15, u_vecbuf's beat address
+# registers hung on leaves below a far-branch buffer and came 53.1 ps after the mean at sign-off,
+# against 47.15.
+proc pad_early_port_registers {window target tag {late inf}} {
     set block [ord::get_db_block]
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
     set step 16.0
@@ -233,6 +236,7 @@ proc pad_early_port_registers {window target tag} {
     set registers [top_port_registers clk]
     set groups {}
     set worst 0.0
+    set lifted 0
     foreach inst $registers {
         set pin [$inst findITerm CLK]
         set early [expr {$mean - [pin_arrival $pin]}]
@@ -240,6 +244,14 @@ proc pad_early_port_registers {window target tag} {
         if {$early > $window} {
             set count [expr {max(1, int(ceil(($early - $target) / $step)))}]
             dict lappend groups [list [[$pin getNet] getName] $count] $pin
+        } elseif {-$early > $late} {
+            set driver [net_driver [$pin getNet]]
+            if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                set parent [[[$driver getInst] findITerm A] getNet]
+                $pin disconnect
+                $pin connect $parent
+                incr lifted
+            }
         }
     }
     set index 0
@@ -256,6 +268,6 @@ proc pad_early_port_registers {window target tag} {
         }
         incr index
     }
-    puts [format "clock: %d port registers of clk, mean arrival %.1f ps, earliest %.1f ps before it; %d padded in %d chains" \
-        [llength $registers] $mean $worst $padded $index]
+    puts [format "clock: %d port registers of clk, mean arrival %.1f ps, earliest %.1f ps before it; %d padded in %d chains, %d late ones lifted" \
+        [llength $registers] $mean $worst $padded $index $lifted]
 }
