@@ -30,7 +30,7 @@ FLOW_LIB := $(addprefix flow/lib/,checks.tcl floorplan.tcl scan.tcl setup.tcl st
 CORNERS := SS TT FF
 
 # Stages from the clock tree on load the slow and the fast corner; those after it read the SDC with the tree built
-TREE_STAGES := cts global_route detail_route route_repair timing_eco hold_eco final
+TREE_STAGES := cts global_route detail_route route_repair timing_eco hold_eco hold_eco2 final
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavor,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
@@ -73,6 +73,7 @@ STAGE_REPORTS_global_route := congestion.rpt congestion_repaired.rpt
 STAGE_REPORTS_detail_route := route_drc.rpt
 STAGE_REPORTS_route_repair := congestion_route_repair.rpt route_repair_drc.rpt
 STAGE_REPORTS_hold_eco := hold_eco_drc.rpt congestion_hold_eco.rpt
+STAGE_REPORTS_hold_eco2 := hold_eco2_drc.rpt congestion_hold_eco2.rpt
 
 # Stage rules
 define stage_rules
@@ -150,7 +151,10 @@ $(eval $(call stage_rules,gve_slice,timing_eco,lib/timing_eco,build/gve_slice/ro
 build/gve_slice/stamps/timing_eco.stamp: build/gve_slice/route_repair.spef
 # Hold buffers for the misses that flavour swaps leave, placed and routed on the routed slice
 $(eval $(call stage_rules,gve_slice,hold_eco,lib/hold_eco,build/gve_slice/timing_eco.odb,flow/lib/net_names.tcl flow/lib/extract.tcl flow/lib/hold_route.tcl))
-$(eval $(call stage_rules,gve_slice,final,lib/final,build/gve_slice/hold_eco.odb,flow/lib/net_names.tcl))
+# A second hold ECO mends, on extracted wires, the hold misses that the first one's lifted port
+# registers left (slice-route-08: -7.0 ps at FF on u_ctrl's tile and cfg registers)
+$(eval $(call stage_rules,gve_slice,hold_eco2,lib/hold_eco,build/gve_slice/hold_eco.odb,flow/lib/net_names.tcl flow/lib/extract.tcl flow/lib/hold_route.tcl))
+$(eval $(call stage_rules,gve_slice,final,lib/final,build/gve_slice/hold_eco2.odb,flow/lib/net_names.tcl))
 $(eval $(call gds_rules,gve_slice,$(SLICE_CELL_LEFS),$(CELL_GDS)))
 # The top is built on views of the routed slice, extracted from its final layout
 $(foreach corner,$(CORNERS),$(eval $(call view_rules,gve_slice,final,$(corner))))

@@ -291,11 +291,101 @@ proc clear_wires {nets} {
 # Route repair's detailed route of slice-route-08 ended its 19 rounds with 11 spacing markers at the
 # west end of the port band, 10 of them against the supply's via stacks on M3; the stage before it had
 # left one (slice-route-07). Those nets lose their wires here and are routed with the buffers' nets.
-set marker_nets [marker_net_names build/$block/reports/route_repair_drc.rpt]
+# A second pass (hold_eco2) reads the markers that the first pass's route left.
+set marker_source [expr {$stage eq "hold_eco2" ? "hold_eco_drc.rpt" : "route_repair_drc.rpt"}]
+set marker_nets [marker_net_names build/$block/reports/$marker_source]
 if {[llength $marker_nets]} {
     puts "hold eco: route repair left markers on [llength $marker_nets] nets: $marker_nets"
 }
-if {![dict size $misses] && ![llength $marker_nets]} {
+
+# Find the late port registers
+# Sign-off holds every register on a port path, through any logic, within 5% of the period of the
+# mean register arrival at each corner. The slice's tree stage aligns, on placement estimates, only
+# the registers that buffers alone join to a port: on slice-route-08 sign-off found 13 of its 1,568
+# port registers more than 47.15 ps after the mean at SS, u_drain/credit_q (behind an AND gate from
+# res_credit) 75.2 ps after it, u_sched0/cmd_valid 43.9 ps. On the slice, each port register of clk
+# that the extracted wires put more than LATE ps after the mean at SS takes its clock from the net
+# above its leaf buffer, one tree level earlier, before the hold misses are sought.
+proc late_port_registers {late} {
+    functional_mode 1
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {[string match scan_* $name] || $name in {clk test_mode}} {
+            continue
+        }
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
+    set registers {}
+    foreach pin [sta::get_fanout -from $inputs -endpoints_only -flat] {
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[is_flop $inst] && [$inst findITerm CLK] ne "NULL"} {
+            dict set registers [$inst getName] $inst
+        }
+    }
+    # The registers behind the outputs, through any logic (the timer's own fan-in search stopped
+    # this session with a segmentation fault)
+    set frontier {}
+    foreach port $outputs {
+        lappend frontier [[sta::sta_to_db_port $port] getNet]
+    }
+    set seen {}
+    while {[llength $frontier]} {
+        set frontier [lassign $frontier net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[is_flop $inst]} {
+            if {[$inst findITerm CLK] ne "NULL"} {
+                dict set registers [$inst getName] $inst
+            }
+            continue
+        }
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend frontier [$iterm getNet]
+            }
+        }
+    }
+    set mean [mean_clock_arrival clk SS]
+    set found {}
+    dict for {name inst} $registers {
+        set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name/CLK] vertices] 0] rise]
+        if {![dict exists $arrival clk SS]} {
+            continue
+        }
+        set offset [expr {[sta::time_sta_ui [dict get $arrival clk SS]] - $mean}]
+        set iterm [$inst findITerm CLK]
+        set driver [net_driver [$iterm getNet]]
+        if {$offset > $late && $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            lappend found [list $iterm $offset]
+        }
+    }
+    puts [format "hold eco: %d port registers of clk, mean arrival %.1f ps at SS, %d more than %.1f ps after it" \
+        [dict size $registers] $mean [llength $found] $late]
+    return $found
+}
+# Only the first pass lifts registers; the second one mends hold on the wires that the lifts left.
+set late_registers [expr {$block eq "gve_slice" && $stage eq "hold_eco" ? [late_port_registers 38.0] : {}}]
+
+if {![dict size $misses] && ![llength $marker_nets] && ![llength $late_registers]} {
     puts [format "hold eco: no endpoint under %.1f ps of hold slack at SS or FF; layout unchanged" $hold_margin]
     report_stage $report_file
     return
@@ -314,6 +404,51 @@ foreach net [$design getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         dict set routed_nets [$net getName] [net_state $net]
     }
+}
+
+# Lift the late port registers, and seek the hold misses again
+# Up to four registers that share the net above their leaf join that net. More take a copy of that
+# net's driver, fed from the net above it and placed at their centre: on the first form of this step
+# 16 of u_ctrl's registers joined one BUFx12f net, which then slewed 79 ps at SS.
+set lift_groups {}
+foreach item $late_registers {
+    lassign $item iterm offset
+    set driver [net_driver [$iterm getNet]]
+    set parent [[[$driver getInst] findITerm A] getNet]
+    dict lappend lift_groups [$parent getName] $item
+}
+set lift_copies 0
+dict for {name items} $lift_groups {
+    set parent [$design findNet $name]
+    set target $parent
+    set upper [net_driver $parent]
+    if {[llength $items] > 4 && $upper ne "" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+        set sx 0.0
+        set sy 0.0
+        foreach item $items {
+            lassign [inst_center [[lindex $item 0] getInst]] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set copy [odb::dbInst_create $design [[$upper getInst] getMaster] "clkbuf_lift_$lift_copies"]
+        [$copy findITerm A] connect [[[$upper getInst] findITerm A] getNet]
+        set target [odb::dbNet_create $design "clknet_lift_$lift_copies"]
+        $target setSigType CLOCK
+        [$copy findITerm Y] connect $target
+        $copy setLocation [expr {round($sx / [llength $items])}] [expr {round($sy / [llength $items])}]
+        $copy setPlacementStatus PLACED
+        incr lift_copies
+    }
+    foreach item $items {
+        lassign $item iterm offset
+        $iterm disconnect
+        $iterm connect $target
+        puts [format "hold eco: %s %.1f ps late, clocked from %s" [[$iterm getInst] getName] $offset [$target getName]]
+    }
+}
+if {[llength $late_registers]} {
+    puts "hold eco: [llength $late_registers] late port registers lifted, $lift_copies driver copies"
+    set misses [hold_misses $hold_margin]
 }
 
 # Insert a buffer before each missing endpoint
@@ -403,7 +538,7 @@ for {set round 0} {$round < $max_rounds && [dict size $misses]} {incr round} {
 file delete $eco_spef
 set added [llength $buffers]
 puts "hold eco: $added buffers added"
-if {!$edits && ![llength $marker_nets]} {
+if {!$edits && ![llength $marker_nets] && ![llength $late_registers]} {
     puts "hold eco: no buffer could be placed; layout unchanged"
     report_stage $report_file
     return
