@@ -83,6 +83,15 @@ signoff-19      72d4e23    gve_top    final          -26.9     -1,326    +4.0   
 eco-04          4eb0455    gve_slice  revision B     +7.2      0         +6.0     0         0       192 added [55]
 signoff-18b     4eb0455    gve_slice  revision B     +7.2      0         +8.2     \-        0       192 added [56]
 signoff-19b     4eb0455    gve_top    revision B     -31.2     -1,840    +4.0     \-        0       36,333 [57]
+ir-slice        c39ff89 *  gve_slice  power grid     \-        \-        \-       \-        \-      [58]
+ir-top          72d4e23 *  gve_top    power grid     \-        \-        \-       \-        \-      [59]
+xcheck-trace    72d4e23    both       four-state     \-        \-        \-       \-        \-      [60]
+top-trial       dab1c9b *  gve_top    global route   \-        \-        \-       0         \-      [61]
+slice-route-08  79bec04    gve_slice  final          +19.0     0         +7.3     0         0       [62]
+signoff-20      dab1c9b    gve_slice  final          +6.8      0         +7.6     \-        0       [63]
+signoff-21      79bec04    gve_slice  final          +6.7      0         +7.3     \-        0       [64]
+eco-05          79bec04    gve_slice  revision B     \-        \-        \-       0         64      192 added [65]
+top-route-16    79bec04    gve_top    hold ECO       -24.9     \-        -39.9    0         0       [66]
 ==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
 
 From ``slice-cts-01`` on, slack and hold are with the built tree and placement
@@ -222,6 +231,21 @@ flow's functional figures after the hold ECO. [54] SIGNOFF FAIL on slack,
 ir, clocks and levels, recorded. [55] Revision B on ``slice-route-07``,
 every path at SS and FF after the ECO; 192 added, 0 moved. [56] SIGNOFF FAIL on ir, clocks and electrical as revision A, mutants open (83.3%), recorded.
 [57] Revision B's slices on ``top-route-15``: SIGNOFF FAIL on clocks, power and ir (the last two could not read the slice's report, which its own sign-off was writing), slack and levels open; recorded.
+[58] Sign-off's IR script by hand with the SRAMs' powers alone, on the final
+layout and on power-stage variants of the macro grid (``runs/route-13.rst``).
+[59] The same at the top with the slices and SRAMs alone, on M7 pitches of
+5.12 and 4.32 um. [60] The four-state check with registers from Liberty
+stand-ins on ``top-route-15`` and ``slice-route-07``: passes. [61] The top
+to global route on ``slice-route-07``'s views with the new M7 straps, 6
+threads. [62] From its floorplan (the synthesized netlist kept), the hold ECO run three times as
+it changed (``79bec04`` is the last: the late port registers lifted, and
+``hold_eco2``); the flow's figures after ``hold_eco2``. [63] SIGNOFF FAIL on
+port skew (75.2 ps), and on the stale pending rows of ir and electrical,
+which pass. [64] SIGNOFF PASS, recorded, 29 minutes at 3 jobs. [65] The
+revision B ECO on ``slice-route-08``: its detailed route left 64 markers in
+each of its three rounds, and the stage stopped. [66] On ``slice-route-08``'s
+views; the flow's figures after the timing ECO and before the hold ECO,
+which was still running when this pass ended; not signed off.
 
 A star marks RTL of that commit run with flow scripts from before they were
 committed.

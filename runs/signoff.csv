@@ -3,18 +3,18 @@ gve_slice,bench_beats_per_cycle,7.82
 gve_slice,bench_cycles,4004
 gve_slice,bench_first_beat_ns,695
 gve_slice,bench_last_beat_ns,3657
-gve_slice,cell_area_um2,6441.04
+gve_slice,cell_area_um2,6513.03
 gve_slice,core_area_um2,17779.1
 gve_slice,die_area_um2,18362.1
 gve_slice,excepted_endpoints,0
 gve_slice,exceptions,3
-gve_slice,hold_slack_ns,0.008263
+gve_slice,hold_slack_ns,0.007343
 gve_slice,period_ns,0.943
-gve_slice,power_mw,91.3929
-gve_slice,setup_slack_ns,0.013798
+gve_slice,power_mw,91.8162
+gve_slice,setup_slack_ns,0.006673
 gve_slice,synth_cells,32925
 gve_slice,timed_endpoints,43488
-gve_slice,wire_length_um,341424
+gve_slice,wire_length_um,341437
 gve_slice_eco,bench_beats_per_cycle,7.82
 gve_slice_eco,bench_cycles,4004
 gve_slice_eco,bench_first_beat_ns,695

@@ -19,40 +19,34 @@ light blue, SRAMs in orange, standard cells in dark blue (the channel ports'
 buffers in the band under the slices), the notch in dark grey and the bus
 channel in light grey.
 
-**Status: no level is signed off on the current RTL.** Commit `5c4399d`
-changed the RTL of both levels (the top's port handshakes and done events
-across a core reset, eight lane-valid registers in the slice, and revision
-B's descriptor hold), so both levels were laid out again from an empty build
-folder: `slice-route-07` and `top-route-15`, with revision B's ECO `eco-04`
-on that slice (`runs/route-12.rst`). Their sign-off runs all fail:
+**Status: the slice is signed off on the current RTL (`signoff-21`, SIGNOFF
+PASS); the top and revision B are not.** Commit `5c4399d` changed the RTL of
+both levels, and `slice-route-07` and `top-route-15` failed sign-off
+(`runs/route-12.rst`). This pass (`runs/route-13.rst`) read each failure's
+cause and changed the flow:
 
-- the slice (`signoff-18`): static IR drop at SS 0.703% on VDD and 0.664%
-  on VSS against 0.6%, at the accumulator SRAMs on its east edge; port skew
-  50.1 ps against 47.15 ps; clock slew 61.9 ps at TT on the lane-valid
-  registers' leaf; one net's slew 325.6 ps against 320 ps. Setup +13.8 ps,
-  hold +8.3 ps, routing, DRC and LVS pass.
-- the top (`signoff-19`): setup -26.9 ps at SS (slice 3's `seg_ready` into
-  `u_split`), because route repair aims the slices 39 ps late for their
-  channel inputs, which this slice's command-ready paths leave 33.6 to 48.4
-  ps short; VSS drop 2.663% against 2.4% at SS; port skew 53.1 ps on the
-  vector buffer's registers. Hold +4.0 ps, routing, DRC and LVS pass.
-- revision B's slice (`signoff-18b`): slack, frozen and equivalence pass,
-  192 cells added and none moved; it fails on the IR drop, clocks and slew
-  that it takes over from revision A, and mutants stay at 83.3%.
-- revision B's top (`signoff-19b`): the slices' lane-valid outputs, which
-  missed by 132.8 ps in `signoff-16b`, now meet; it fails on revision A's
-  setup path (-31.2 ps) and port skew.
+- the slice's macro grid puts M5 straps 0.675 um apart over the SRAMs (the
+  drop at SS lay in the M4-to-M5 vias), a slow clock net's far sinks get a
+  copy of its driver, slew is repaired again after route repair's timing
+  repair, the hold ECO routes again the nets that route repair left with
+  markers and lifts every late port register (through any logic, as sign-off
+  counts them), and a second hold ECO mends hold after the lifts;
+- the slice's channel budgets are 440 ps in and 422 ps out, for the top's
+  band buffer (42 ps) and the margin that the top keeps on the command-ready
+  inputs, which had made the top clock the slices up to 48 ps late;
+- the top's M7 straps repeat every 4.32 um, 31 to a slice pitch, with each
+  slice's middle between its two rails (sign-off feeds a slice's current at
+  the middle of its M6 pins), and route repair lifts late port registers;
+- the four-state check takes registers from Liberty stand-ins, so the routed
+  clock trees no longer race in zero delay.
 
-The earlier layouts `slice-route-06` (`signoff-15`) and `top-route-14`
-(`signoff-17`) passed sign-off on the RTL before `5c4399d`, with the static
-drop judged at TT; the limits now judge it at SS. With the cut layers at
-zero and at the kit's values, the slice's extraction writes the same SPEF,
-so its views did not change (`runs/route-12.rst`, run `cut-compare`). The
-runs were made target by target (`make slice-final`, `make top-final`, `make
-slice-revb`, `make top-revb-final`, then `signoff run` on each configuration
-and the own checks), not by one `make signoff`; the slice's final layout is
-that of its first hold ECO, since the stage's second run (`slew-trial`)
-stopped.
+`slice-route-08` passes sign-off: setup +6.7 ps, hold +7.3 ps, IR drop at
+SS 0.439% on VDD and 0.450% on VSS, port skew 46.6 ps, clock slew 46.7 ps,
+routing, DRC and LVS. The top (`top-route-16`) and revision B (`eco-05`)
+were being laid out on it when this pass ended; see the table and
+`runs/route-13.rst` for how far each got. The runs were made target by
+target (`make slice-final`, `make top-final`, `make slice-revb`, then
+`signoff run` on each configuration), not by one `make signoff`.
 
 ## Targets and results
 
@@ -71,26 +65,26 @@ layout with extracted wires.
 | mutants | 26 of 30, 14 of 20 in control | top 93.3% and 95% in control; slice 90% and 95% | `72d4e23`, signoff-19 and signoff-18 | met |
 | slice size | about 26,000 cells | 30,999 at synthesis; 44,724 placed | `c39ff89`, slice-route-07 | over the estimate, reported |
 | top size | about 14,000 cells of its own | 20,911 at synthesis; 36,333 placed | `72d4e23`, top-route-15 | over the estimate, reported |
-| setup and hold, slice | 0 at SS; hold 0 at SS, TT and FF | setup +13.8 ps at SS (`pc0_cmd_ready` into a scheduler clock gate); hold +8.3 ps at FF | `c39ff89`, slice-route-07, signoff-18 | met |
-| setup and hold, top | 0 | setup -26.9 ps at SS, 107 endpoints (slice 3's `seg_ready` into `u_split`); hold +8.4 ps at SS, +4.0 ps at FF | `72d4e23`, top-route-15, signoff-19 | open |
-| port skew | at most 5% of the period at the port registers | slice 50.1 ps; top 53.1 ps at SS (`u_vecbuf`'s beat address) | signoff-18, signoff-19 | open |
+| setup and hold, slice | 0 at SS; hold 0 at SS, TT and FF | setup +6.7 ps at SS (`pc0_cmd_ready` into a scheduler clock gate, on the 440 ps channel budget); hold +7.3 ps at FF | `79bec04`, slice-route-08, signoff-21 | met |
+| setup and hold, top | 0 | top-route-15 (signoff-19): setup -26.9 ps at SS (slice 3's `seg_ready` into `u_split`'s spare registers), hold +4.0 ps at FF; top-route-16 (flow, after its timing ECO): setup -24.9 ps on the same path with slice 3 aimed only 1.9 ps late, and hold -39.9 ps at FF from `vu_vec_valid` into the lifted beat address registers before its hold ECO | `72d4e23`, signoff-19; `79bec04`, top-route-16 | open |
+| port skew | at most 5% of the period at the port registers | slice 46.6 ps at SS (0 of 1,568 over); top: see its sign-off row | `79bec04`, signoff-21 | met in the slice |
 | cross-level clock skew | within 5% of the period (47 ps) | 38.2 ps at SS (slice 3) | `72d4e23`, `make clock-report` on top-route-15 | met |
-| slice routing | no violation, no overflow | no overflow; route repair's detailed route left one spacing marker (`net218` to VDD on M3), outside the macro pins; sign-off's routing and DRC checks pass | `c39ff89`, slice-route-07 | open: one router marker |
+| slice routing | no violation, no overflow | no overflow; route repair's detailed route left 11 markers on 6 nets at the west end of the port band, which the hold ECO routed again with no marker left; sign-off's routing and DRC checks pass | `79bec04`, slice-route-08 | met |
 | top routing | no violation, no overflow | no overflow in any macro channel; detailed routes clean (`make route-report`) | `72d4e23`, top-route-15 | met |
 | slice utilization | 52% | 55.9% routed (`make targets`) | `c39ff89`, slice-route-07 | open: 0.9 points over the 3-point band |
 | top logic utilization | 54% | 53.3% routed (`make targets`) | `72d4e23`, top-route-15 | met |
 | channels between slices | at most 12 um | 10.044 um | top-place-01 | met |
 | SLVT share | at most 25% of cells | 2.18% slice, 5.38% top | `make targets` on top-route-15 | met |
-| IR drop at SS | slice 0.6%, top 2.4%, sum 3% per rail | slice VDD 0.703%, VSS 0.664%; top VDD 2.267%, VSS 2.663%; sums 2.970% and 3.326%; estimates, since the SRAMs' power is only what their views state | signoff-18, signoff-19, `make targets` | open |
-| slew | 320 ps | 325.6 ps at 5 pins of one slice net | signoff-18 | open |
+| IR drop at SS | slice 0.6%, top 2.4%, sum 3% per rail | slice VDD 0.439%, VSS 0.450% (signoff-21); top: see its sign-off row (the power-stage analysis of run ir-top read 11.5 mV on VSS, 1.83%, with the new M7 straps); estimates, since the SRAMs' power is only what their views state, and sign-off adds the specification's 3 mW a macro to its Liberty power (8.84 mW an accumulator SRAM) | signoff-21, ir-top | met in the slice |
+| slew | 320 ps | slice 297.0 ps at SS | `79bec04`, signoff-21 | met in the slice |
 | DRC and LVS | clean | both levels: lvs 7 of 7 items, drc 3 of 3 items (the top on the deck's sample of windows) | signoff-18, signoff-19 | met, the top's DRC on a sample |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL on ir, clocks and electrical; 25 checks pass; recorded | `c39ff89`, slice-route-07, signoff-18 | open |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL on slack, ir, clocks and levels; 25 checks pass; recorded | `72d4e23`, top-route-15, signoff-19 | open |
-| sign-off, revision B slice | SIGNOFF PASS, at most 250 cells added and moved | SIGNOFF FAIL on ir, clocks and electrical, which it takes over from revision A, and mutants 83.3% (25 of 30, at least 85%; the revision B survivor changes only the accumulator write masks, which show at no port); 25 checks pass, slack (setup +7.2 ps, hold +8.2 ps), frozen and equivalence among them; 192 added, 0 moved; recorded | `4eb0455`, eco-04, signoff-18b | open |
-| sign-off, revision B top | SIGNOFF PASS, nothing of the top's own changed | SIGNOFF FAIL: slack open (setup -31.2 ps at SS, 129 endpoints, slice 3's `seg_ready` into `u_split` as in revision A; the slices' `res_lane_valid` arcs now within 1 ps of revision A's, where signoff-16b missed by 132.8 ps on them), clocks (port skew as revision A), levels open, and power and ir could not run because the revision B slice's own sign-off emptied its report while this run read it; a run of those two alone on the same layout: power passes, ir VSS 2.663% as revision A; 25 checks pass, frozen (nothing of the top changed), bench, equivalence, drc and lvs among them; recorded | `4eb0455`, top-route-15 with revision B's slices, signoff-19b | open |
+| sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; recorded | `79bec04`, slice-route-08, signoff-21 | met |
+| sign-off, top | SIGNOFF PASS | top-route-15: SIGNOFF FAIL on slack, ir, clocks and levels (signoff-19); top-route-16 on the signed-off slice not yet signed off | `72d4e23`, signoff-19; `79bec04`, top-route-16 | open |
+| sign-off, revision B slice | SIGNOFF PASS, at most 250 cells added and moved | on slice-route-07 (signoff-18b): SIGNOFF FAIL on revision A's ir, clocks and electrical, mutants 83.3%, 192 added, 0 moved; on slice-route-08 the ECO (eco-05) placed its 192 cells but its detailed route left 64 markers after three rounds, so it has no layout | `4eb0455`, signoff-18b; `79bec04`, eco-05 | open |
+| sign-off, revision B top | SIGNOFF PASS, nothing of the top's own changed | signoff-19b on top-route-15: SIGNOFF FAIL on revision A's setup path (-31.2 ps) and port skew, the slices' lane-valid arcs within 1 ps of revision A's; not run in this pass, since neither revision B's slice nor the top was laid out | `4eb0455`, signoff-19b | open |
 | flat timing across the hierarchy | 0 | with sign-off's SDC of each mode and corner: setup -42.8 ps at SS (func), TNS -4,199 ps; +184.7 ps at FF; hold +8.4 ps at SS and +4.0 ps at FF; shift met | `make flat-sta` on top-route-15 | open |
 | scan shift through every chain | every chain shifts | every chain of both levels shifts with no mismatch on the final netlists (2 in the slice, 9 at the top) | `make scan-sim` on top-route-15 | met |
-| four-state simulation | no control output unknown after reset | none unknown on the RTL and on the synthesized netlists (`make xcheck`); on the final netlists (`make xcheck-final`) the check's tile does not end within 4,000 cycles with the top's final netlist, not yet traced | `72d4e23`, top-route-15 | met on RTL and synthesis; final netlists open |
+| four-state simulation | no control output unknown after reset | none unknown on the RTL, the synthesized netlists and the final netlists of top-route-15 with slice-route-07 (262 cycles), with registers from Liberty stand-ins (`xcheck-trace`) | `ada981c` | met; final netlists of this pass: see the own checks |
 | outline | about 478 x 222 um | 534.006 x 264.924 um, with a 12-row port band under the slices | `f24400e`, top-route-04 | larger: the slice is 123.9 x 148.2 um |
 
 ## RTL freeze
