@@ -1,8 +1,8 @@
 Closure of the new layout: IR drop, port skew, clock and net slew, the channel inputs' aim
 ==========================================================================================
 
-Runs ``ir-slice``, ``ir-top``, ``xcheck-trace`` and ``top-trial``
------------------------------------------------------------------
+Runs ``ir-slice``, ``ir-top``, ``xcheck-trace``, ``top-trial``, ``slice-route-08``, ``signoff-20``, ``signoff-21``, ``eco-05`` and ``top-route-16``
+----------------------------------------------------------------------------------------------------------------------------------------------------
 
 This pass works through what ``signoff-18`` and ``signoff-19`` left open on
 ``slice-route-07`` and ``top-route-15``. Each cause was read from the runs'

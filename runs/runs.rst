@@ -303,6 +303,9 @@ The records in this folder, by title:
 - Layout of the reset and lane-valid fixes: both levels and revision B laid
   out again from an empty build folder, sign-off at SS for the IR drop, the
   cut resistances compared, and the revision B ECO's shield buffers.
+- Closure of the new layout: where each level's IR drop lies, the four-state
+  check's race, the slice's port registers and clock nets, its passing
+  sign-off, and the top and revision B laid out on it.
 
 The pictures in ``runs/pictures`` are drawn by ``make pictures`` from the
 placed databases (``scripts/layout_boxes.tcl`` and
