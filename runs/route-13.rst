@@ -179,4 +179,7 @@ FF: route repair had lifted ``u_vecbuf``'s late beat address registers, and
 ``vu_vec_valid``'s paths into them (input delay 0 ps at the least) fell
 short; the hold ECO refused several of their buffers for the setup they
 cost (``beat_address[4]``: hold -5.3 -> +5.7 ps, setup +8.6 -> -16.7 ps).
-The top is not signed off in this pass.
+The hold ECO added 175 buffers in three rounds, and its route session then
+stopped: ``hold route: 2 nets have no wires after detailed routing``
+(``hold_eco_net20630`` among them), so ``top-route-16`` has no final layout
+and the top is not signed off in this pass.

@@ -245,7 +245,7 @@ which pass. [64] SIGNOFF PASS, recorded, 29 minutes at 3 jobs. [65] The
 revision B ECO on ``slice-route-08``: its detailed route left 64 markers in
 each of its three rounds, and the stage stopped. [66] On ``slice-route-08``'s
 views; the flow's figures after the timing ECO and before the hold ECO,
-which was still running when this pass ended; not signed off.
+whose route session then stopped with 2 nets unrouted; no final layout.
 
 A star marks RTL of that commit run with flow scripts from before they were
 committed.

@@ -66,7 +66,7 @@ layout with extracted wires.
 | slice size | about 26,000 cells | 30,999 at synthesis; 44,724 placed | `c39ff89`, slice-route-07 | over the estimate, reported |
 | top size | about 14,000 cells of its own | 20,911 at synthesis; 36,333 placed | `72d4e23`, top-route-15 | over the estimate, reported |
 | setup and hold, slice | 0 at SS; hold 0 at SS, TT and FF | setup +6.7 ps at SS (`pc0_cmd_ready` into a scheduler clock gate, on the 440 ps channel budget); hold +7.3 ps at FF | `79bec04`, slice-route-08, signoff-21 | met |
-| setup and hold, top | 0 | top-route-15 (signoff-19): setup -26.9 ps at SS (slice 3's `seg_ready` into `u_split`'s spare registers), hold +4.0 ps at FF; top-route-16 (flow, after its timing ECO): setup -24.9 ps on the same path with slice 3 aimed only 1.9 ps late, and hold -39.9 ps at FF from `vu_vec_valid` into the lifted beat address registers before its hold ECO | `72d4e23`, signoff-19; `79bec04`, top-route-16 | open |
+| setup and hold, top | 0 | top-route-15 (signoff-19): setup -26.9 ps at SS (slice 3's `seg_ready` into `u_split`'s spare registers), hold +4.0 ps at FF; top-route-16 (flow, after its timing ECO): setup -24.9 ps on the same path with slice 3 aimed only 1.9 ps late, and hold -39.9 ps at FF from `vu_vec_valid` into the lifted beat address registers; its hold ECO stopped with 2 nets unrouted | `72d4e23`, signoff-19; `79bec04`, top-route-16 | open |
 | port skew | at most 5% of the period at the port registers | slice 46.6 ps at SS (0 of 1,568 over); top: see its sign-off row | `79bec04`, signoff-21 | met in the slice |
 | cross-level clock skew | within 5% of the period (47 ps) | 38.2 ps at SS (slice 3) | `72d4e23`, `make clock-report` on top-route-15 | met |
 | slice routing | no violation, no overflow | no overflow; route repair's detailed route left 11 markers on 6 nets at the west end of the port band, which the hold ECO routed again with no marker left; sign-off's routing and DRC checks pass | `79bec04`, slice-route-08 | met |
