@@ -42,9 +42,12 @@ cause and changed the flow:
 
 `slice-route-08` passes sign-off: setup +6.7 ps, hold +7.3 ps, IR drop at
 SS 0.439% on VDD and 0.450% on VSS, port skew 46.6 ps, clock slew 46.7 ps,
-routing, DRC and LVS. The top (`top-route-16`) and revision B (`eco-05`)
-were being laid out on it when this pass ended; see the table and
-`runs/route-13.rst` for how far each got. The runs were made target by
+routing, DRC and LVS. The top laid out on its views (`top-route-16`) still
+misses setup by 24.9 ps on slice 3's `seg_ready` into `u_split`'s spare
+registers, which their gated tree clocks about 80 ps early, and its hold
+ECO stopped with 2 nets unrouted; revision B's ECO on the new slice
+(`eco-05`) left 64 router markers. Neither is signed off
+(`runs/route-13.rst`). The runs were made target by
 target (`make slice-final`, `make top-final`, `make slice-revb`, then
 `signoff run` on each configuration), not by one `make signoff`.
 
