@@ -571,16 +571,24 @@ A reset of either domain alone leaves the other running:
 - ``rst_n`` resets the top's core logic and the four slices. Tiles that the
   core had taken from the queue are lost, and descriptors still queued stay in
   the AXI domain and run after the reset. A done event that a tile earned
-  before the reset still reaches DONE, because the AXI phase and the events
-  owed to the AXI domain are cleared only by the AXI reset. The channel controllers are not
+  before the reset still reaches DONE, because the events owed to the AXI
+  domain are cleared only by the AXI reset, and the AXI phase keeps running
+  through a reset of one domain alone. The channel controllers are not
   reset, so reads issued before the reset can still return and banks can still
   be open. For 64 cycles after the release a slice therefore issues no command
   and drops all read beats, which covers the longest read latency (32 cycles)
   and the longest DRAM timing window (tFAW, 63 cycles). It then precharges all
   16 banks of each PC before it starts a tile.
 - ``rst_axi_n`` resets the register file, the descriptor queue, the
-  counters, the AXI phase and the done events owed to DONE. Tiles already in the core domain finish with the timing values that
-  their descriptors carry, and their results still leave.
+  counters and the done events owed to DONE. Tiles already in the core domain
+  finish with the timing values that their descriptors carry, and their
+  results still leave; DONE counts each one whose last result leaves from the
+  AXI domain's first edge out of reset, exactly once.
+
+The AXI phase stops only while both domains are in reset, when neither can
+raise or count an event. After the release of either reset it runs on from
+the other domain's, or starts held low until it is aligned, so each event is
+handed over exactly once.
 
 No port accepts a transfer while the logic behind it is in reset. The ports
 that are held low, and the exact outcome of each reset, are given in

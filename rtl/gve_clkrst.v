@@ -41,12 +41,16 @@ module gve_clkrst (
         .rst_port_n  (rst_axi_port_n)
     );
 
+    // The phase hands done events and descriptor pops between the domains,
+    // so it stops only while both domains are in reset, when neither can raise
+    // or count one. Either reset alone leaves it running and aligned: an event
+    // owed from before a core reset is counted exactly once, and the AXI
+    // domain counts from its first edge out of reset.
+    wire phase_rst_n = rst_core_n | rst_axi_sync_n;
+
     // toggle on every axi_clk edge
-    // The phase carries done events to the AXI domain, so only the AXI reset
-    // stops it: a core reset leaves it running, and an event owed from before
-    // that reset is still counted exactly once.
     always @(posedge axi_clk) begin
-        if (!rst_axi_sync_n) begin
+        if (!phase_rst_n) begin
             axi_toggle <= 1'b0;
         end else begin
             axi_toggle <= ~axi_toggle;
@@ -57,7 +61,7 @@ module gve_clkrst (
     // The toggle changed at the last axi_clk edge exactly when the next core
     // cycle ends on the following axi_clk edge.
     always @(posedge clk) begin
-        if (!rst_axi_sync_n) begin
+        if (!phase_rst_n) begin
             toggle_seen <= 1'b0;
             phase <= 1'b0;
         end else begin

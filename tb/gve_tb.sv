@@ -421,11 +421,12 @@ module gve_tb;
     end
   end
 
-  // Result port around a core reset
+  // Result port around a reset
   //
   // Edges are the rising edges of clk after the fall of rst_n, counted from 1. The core logic is in reset from
   // the fourth at the latest until the second after the rise at the earliest, so vu_res_valid must be low over
-  // that window. Its values at the first four edges are kept for the log.
+  // that window. Its values at the first four edges are kept for the log. Around an AXI reset the edges are
+  // counted from the rise of rst_axi_n instead, and only the edge that takes the entry is used.
   bit    port_watch = 0;
   int    port_edge;
   int    port_release_edge;
@@ -1032,6 +1033,7 @@ module gve_tb;
     STEP_POLL,
     STEP_DONE_COUNT,
     STEP_RESULT_RESET,
+    STEP_RESULT_AXI_RESET,
     STEP_RESULT_RESET_VERDICT,
     STEP_EXPECT,
     STEP_RATE,
@@ -1146,8 +1148,14 @@ module gve_tb;
     add_step(STEP_RESULT_RESET, taken_at, axi_level);
   endfunction
 
-  function automatic void judge_result_resets();
-    add_step(STEP_RESULT_RESET_VERDICT);
+  // Reset the AXI domain alone while a tile's result entry waits, taken at edge R+taken_at after rst_axi_n rises,
+  // with axi_clk at axi_level after edge R
+  function automatic void reset_axi_at_result(int taken_at, int axi_level);
+    add_step(STEP_RESULT_AXI_RESET, taken_at, axi_level);
+  endfunction
+
+  function automatic void judge_result_resets(string test);
+    add_step(STEP_RESULT_RESET_VERDICT, 0, 0, 0, 0, 0, BENCH_TIMING, test);
   endfunction
 
   // Require a read rate per PC over tiles first to last, in reads per cycle times 1000
@@ -1490,6 +1498,131 @@ module gve_tb;
     end
   endtask
 
+  // Reset the AXI domain alone while the only result entry of a V tile of 8 rows waits
+  //
+  // rst_axi_n is held low for four axi_clk cycles and rises after edge R, with axi_clk at axi_level after R.
+  // vu_res_ready rises one cycle before edge R+taken_at, so the entry leaves there. The rise passes two
+  // synchronizer stages and one more register, all on axi_clk, so the AXI domain's first edge out of reset is
+  // the fourth rising edge of axi_clk after R: R+8 when axi_clk rises at R, R+7 when it falls there. DONE must
+  // read 1 for an entry taken at that edge or later. An entry taken earlier may or may not be counted, but
+  // never twice.
+  task automatic result_axi_reset_case(int taken_at, int axi_level);
+    step_t shape = '{STEP_TILE, MODE_V, 8, 64, 0, 0, BENCH_TIMING, ""};
+    int first_counted = axi_level != 0 ? 8 : 7;
+    string name;
+    string misses [$];
+    string entry;
+    logic [15:0] done;
+    longint start;
+    int index;
+
+    // Name the case
+    name = $sformatf("entry at R+%0d", taken_at);
+    if (axi_level != 0) begin
+      name = {name, ", axi_clk rising at R"};
+    end else begin
+      name = {name, ", axi_clk falling at R"};
+    end
+    result_resets++;
+    note($sformatf("done_axi_reset case %0d: %s", result_resets, name));
+    power_up_reset();
+
+    // Queue the tile at DRAM row 5 and hold its entry
+    res_hold = 1;
+    write_register(REG_TIMING, timing_word(BENCH_TIMING));
+    next_base = 5;
+    index = tiles.size();
+    queue_tile(shape);
+
+    // Wait for the entry
+    start = cycle;
+    while (!vu_res_valid) begin
+      if (cycle - start > 2000) begin
+        fail("watchdog/result", $sformatf("%s offered no result entry in 2000 cycles", describe(index)));
+      end
+      idle_cycles(1);
+    end
+
+    // Wait until no AXI access is open
+    while (reads_done < read_tickets || writes_done < write_tickets) begin
+      if (cycle - start > 4000) begin
+        fail("watchdog/axi", "an AXI access stayed open before the AXI reset");
+      end
+      idle_cycles(1);
+    end
+
+    // Drop rst_axi_n after an edge that takes axi_clk to axi_level, and hold it for four axi_clk cycles
+    idle_cycles(1);
+    if (axi_clk != 1'(axi_level)) begin
+      idle_cycles(1);
+    end
+    rst_axi_n = 0;
+    axi_in_reset = 1;
+    note($sformatf("rst_axi_n falls with %s waiting", describe(index)));
+    idle_cycles(8);
+    if (axi_clk != 1'(axi_level) || !vu_res_valid || tile_done[index]) begin
+      fail("bench/done_axi_reset", $sformatf("the entry of %s was not waiting at edge R with axi_clk %0d",
+                                             describe(index), axi_level));
+    end
+
+    // Raise rst_axi_n after R, with the bench's view of the registers at their reset values
+    reset_shadow();
+    started_offset = tiles.size();
+    port_edge = 0;
+    port_release_edge = 0;
+    port_taken_edge = 0;
+    port_early_valid = "";
+    port_valid_in_reset = "";
+    port_watch = 1;
+    rst_axi_n = 1;
+    axi_in_reset = 0;
+    note("rst_axi_n rises after edge R");
+
+    // Raise vu_res_ready in the cycle before R+taken_at
+    while (port_edge < taken_at - 2) begin
+      idle_cycles(1);
+    end
+    res_hold = 0;
+
+    // Wait 400 cycles after the entry's edge and read DONE
+    while (port_edge < taken_at) begin
+      idle_cycles(1);
+    end
+    idle_cycles(400);
+    port_watch = 0;
+    read_counter(REG_DONE, done);
+
+    // Judge the entry's edge and DONE
+    if (port_taken_edge == 0) begin
+      entry = "entry not taken";
+      misses.push_back($sformatf("entry not taken, expected at R+%0d", taken_at));
+    end else begin
+      entry = $sformatf("entry taken at R+%0d", port_taken_edge);
+      if (port_taken_edge != taken_at) begin
+        misses.push_back($sformatf("entry taken at R+%0d, expected at R+%0d", port_taken_edge, taken_at));
+      end
+    end
+    if (port_taken_edge != 0 && port_taken_edge >= first_counted) begin
+      note($sformatf("%s, DONE %0d, expected 1 from R+%0d on", entry, done, first_counted));
+      if (done != 1) begin
+        misses.push_back($sformatf("DONE %0d with the %s, expected 1", done, entry));
+      end
+    end else begin
+      note($sformatf("%s, DONE %0d, expected 0 or 1 before R+%0d", entry, done, first_counted));
+      if (done > 1) begin
+        misses.push_back($sformatf("DONE %0d with the %s, at most 1", done, entry));
+      end
+    end
+
+    // Report the case
+    if (misses.size() == 0) begin
+      note($sformatf("done_axi_reset case %0d (%s): PASS", result_resets, name));
+    end else begin
+      result_reset_misses.push_back($sformatf("case %0d (%s): %s", result_resets, name, joined(misses, ", ")));
+      note($sformatf("done_axi_reset case %0d (%s): MISS, %s", result_resets, name, joined(misses, ", ")));
+    end
+  endtask
+
   task automatic execute(step_t step);
     logic [31:0] value;
     logic [31:0] again;
@@ -1741,12 +1874,20 @@ module gve_tb;
         result_reset_case(step.first, step.second);
       end
 
+      STEP_RESULT_AXI_RESET: begin
+        result_axi_reset_case(step.first, step.second);
+      end
+
+      // Judge the cases of one test, and start the next test's count afresh
       STEP_RESULT_RESET_VERDICT: begin
-        note($sformatf("done_reset: %0d of %0d cases right", result_resets - result_reset_misses.size(), result_resets));
+        note($sformatf("%s: %0d of %0d cases right", step.text, result_resets - result_reset_misses.size(),
+                       result_resets));
         if (result_reset_misses.size() > 0) begin
-          fail("reset/done_reset", $sformatf("%0d of %0d cases wrong: %s", result_reset_misses.size(), result_resets,
-                                             joined(result_reset_misses, "; ")));
+          fail({"reset/", step.text}, $sformatf("%0d of %0d cases wrong: %s", result_reset_misses.size(), result_resets,
+                                               joined(result_reset_misses, "; ")));
         end
+        result_resets = 0;
+        result_reset_misses.delete();
       end
 
       STEP_EXPECT: begin
@@ -2174,7 +2315,22 @@ module gve_tb;
     for (int axi_level = 1; axi_level >= 0; axi_level--) begin
       reset_at_result(0, axi_level);
     end
-    judge_result_resets();
+    judge_result_resets("done_reset");
+    finish();
+  endfunction
+
+  // Reset the AXI domain alone while a tile's last result entry waits at the port
+  //
+  // Each case starts from power-up. The entry is taken at each edge from R+2 to R+20 after the rise of
+  // rst_axi_n, in both phases of axi_clk, so that it leaves before, while and after the AXI domain comes out
+  // of reset.
+  function automatic void run_done_axi_reset();
+    for (int axi_level = 1; axi_level >= 0; axi_level--) begin
+      for (int taken_at = 2; taken_at <= 20; taken_at++) begin
+        reset_axi_at_result(taken_at, axi_level);
+      end
+    end
+    judge_result_resets("done_axi_reset");
     finish();
   endfunction
 
@@ -2354,6 +2510,7 @@ module gve_tb;
       "dr8_axireset": run_dr8_axireset();
       "core_reset": run_core_reset();
       "done_reset": run_done_reset();
+      "done_axi_reset": run_done_axi_reset();
       "limits": run_limits();
       "backpressure": run_backpressure();
       "random": run_random();
