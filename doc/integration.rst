@@ -407,22 +407,27 @@ holds revision B's change as a patch that make applies to a copy.
 Not signed off
 --------------
 
-No level is signed off on the current RTL (``slice-route-07``,
-``top-route-15``):
+The slice is signed off on the current RTL: ``slice-route-08`` passes
+sign-off (``signoff-21``) with setup +6.7 ps at SS, hold +7.3 ps at FF, a
+static drop at SS of 0.439% on VDD and 0.450% on VSS, and port skew of
+46.6 ps. The rest is not signed off:
 
-- The slice's static drop at SS is 0.703% on VDD against its 0.6%, at the
-  accumulator SRAMs; its port skew, one leaf's clock slew and one net's slew
-  are over their limits.
-- The top misses setup by 26.9 ps at SS on slice 3's ``seg_ready``, its VSS
-  drop at SS is 2.663% against 2.4%, and its port skew is over its limit.
-- Flat timing across the levels misses setup at SS by 42.8 ps, partly
-  through the views' missing derate above.
-- The slice's utilization is 55.9%, over the plan's 52% within 3 points.
+- The top is not signed off on the slice's views of ``slice-route-08``.
+  Its last layout, ``top-route-16``, missed setup by 24.9 ps at SS on slice
+  3's ``seg_ready`` into ``u_split``'s spare registers and had no final
+  layout, and the top RTL has changed since (the AXI phase across an AXI
+  reset).
+- Revision B has no layout on ``slice-route-08``.
+- Flat timing across the levels was last run on ``top-route-15``, where it
+  missed setup at SS by 42.8 ps, partly through the views' missing derate
+  above.
+- The slice's utilization was 55.9% on ``slice-route-07``, over the plan's
+  52% within 3 points.
 - Every figure that passes through an SRAM rests on its typical view alone
   and is an estimate, IR drop included.
-- The latency table above and the hand-off views are from the layouts
-  before ``slice-route-07`` and ``top-route-15``; ``make views`` has not run
-  on these. The slice's own views of ``slice-route-07`` give 345.8, 253.6
-  and 200.0 ps at SS, TT and FF.
+- The latency table above and the hand-off views are from layouts before
+  ``slice-route-08``; ``make views`` has not run on it. The slice's own
+  views of ``slice-route-08`` give 327.7, 243.3 and 196.2 ps at SS, TT and
+  FF.
 
 The README's table of targets names the run of each figure.

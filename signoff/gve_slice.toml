@@ -20,9 +20,10 @@ name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
 
 # Port budgets
-# The channel ports meet the top's pc ports through the top's port band, and carry the top's 377 ps
-# and the band's 25 ps. The north ports face top registers across the bus channel. The
-# specification's section on port budgets derives both.
+# The channel ports meet the top's pc ports through the top's port band. Outputs take the top's 377 ps
+# and 45 ps for the band, 422 ps, and inputs 18 ps more, 440 ps, for the command-ready inputs' clock
+# gates. The north ports face top registers across the bus channel. The specification's section Port
+# budgets derives both.
 [[timing.port]]
 name = "pc*"
 input_ns = [0.0, 0.440]

@@ -56,8 +56,9 @@ name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.v"]
 
 # Port budgets
-# The same as revision A's: the channel ports meet the top's pc ports through the top's port band, and
-# carry the top's 377 ps and the band's 25 ps. The specification's section on port budgets derives both.
+# The same as revision A's: the channel ports meet the top's pc ports through the top's port band, with
+# the top's 377 ps and 45 ps for the band on the outputs, 422 ps, and 18 ps more on the inputs, 440 ps.
+# The specification's section Port budgets derives both.
 [[timing.port]]
 name = "pc*"
 input_ns = [0.0, 0.440]
