@@ -48,8 +48,8 @@ gve_slice_revb_eco_CORNERS := SS FF
 gve_slice_revb_eco_TREE := 1
 gve_slice_revb_final_CORNERS := SS FF
 gve_slice_revb_final_TREE := 1
-ECO_STAGE_FILES := $(ECO_SLICE_NETLIST) $(ECO_SLICE_CHAINS) flow/gve_slice/setup.tcl flow/lib/eco_patch.tcl \
-    flow/lib/clock.tcl flow/lib/extract.tcl flow/lib/net_names.tcl
+ECO_STAGE_FILES := $(ECO_SLICE_NETLIST) $(ECO_SLICE_CHAINS) flow/gve_slice/setup.tcl flow/gve_slice/eco_finish.tcl flow/lib/eco_patch.tcl \
+    flow/lib/clock.tcl flow/lib/extract.tcl flow/lib/net_names.tcl flow/lib/hold_route.tcl
 $(eval $(call stage_rules,gve_slice_revb,eco,gve_slice/eco,build/gve_slice/final.odb,$(ECO_STAGE_FILES)))
 $(ECO_SLICE)/stamps/eco.stamp: $(ECO_SLICE_NETLIST) $(ECO_SLICE_CHAINS)
 $(ECO_SLICE)/eco.odb: export ECO_NETLIST := $(ECO_SLICE_NETLIST)

@@ -241,25 +241,33 @@ puts "eco: [llength $nets] nets to route"
 global_route -end_incremental -congestion_report_file build/$block/reports/eco_congestion.rpt
 puts "eco: incremental global route of [llength $nets] nets ended without overflow"
 
-# Route in detail
+# Route in detail, each time in a session of its own
 # A detailed route on the routed slice can stop with DRT-1231 (a pin without access point) at a cell
-# that the ECO did not touch. The router writes nothing back when it stops, so that cell's nets lose
-# their wires too and the route starts again. Markers left by a finished route send the nets at them
-# back to the router, twice at most; only changed nets and their neighbours are ever routed again.
+# that the ECO did not touch. A second detailed_route in the same session goes on from the router's own
+# state of the stopped run, in which the nets whose wires were removed keep their old shapes: on eco-05
+# such a restart left 64 markers, shorts of the new nets among them, the same in every later round. So
+# each route runs in a new session (flow/lib/hold_route.tcl) on the layout as written here. Where it
+# stops on DRT-1231, the nets of that pin's cell lose their wires here and the route runs again; markers
+# left by a finished route send the nets at them back to the router, twice at most.
 set drc_report build/$block/reports/eco_drc.rpt
-set route_log $work/detail_route.log
+set route_input $work/unrouted.odb
+set routed $work/routed.odb
+set routed_rc $work/routed_rc.odb
 set restarts 0
 set rounds 0
 while {1} {
-    file delete $drc_report $route_log
-    set failed [catch {tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 19 \
-        -save_guide_updates -verbose 1]} message]
-    flush stdout
+    write_db $route_input
+    file delete $drc_report $routed $routed_rc
+    set route_log $work/detail_route_[expr {$restarts + $rounds}].log
+    set failed [catch {exec env BLOCK=$block STAGE=eco_route SCRIPT=lib/hold_route INPUT=$route_input \
+        OUTPUT=$routed RC_OUTPUT=$routed_rc DRC_REPORT=$drc_report REPORT=$work/route.rpt SDC=$::env(SDC) \
+        CORNER=SS TREE_BUILT=1 openroad -exit -no_init -threads $flow_threads flow/lib/stage.tcl \
+        > $route_log 2>@1} message]
     set freed {}
-    if {$failed} {
+    if {$failed || ![file exists $routed]} {
         set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read_text $route_log]]
-        if {![string match *DRT-1231* $message] || ![llength $pins] || [incr restarts] > 3} {
-            error "eco: detailed route stopped: $message"
+        if {![llength $pins] || [incr restarts] > 3} {
+            error "eco: detailed route stopped ($route_log): $message"
         }
         set pin [lindex $pins end]
         set inst [find_log_inst [join [lrange [split $pin /] 0 end-1] /]]
@@ -287,42 +295,21 @@ while {1} {
     }
     puts "eco: $cleared nets lose their wires and are routed again"
 }
-foreach net $nets {
-    if {![catch {$net getName}] && [llength [$net getITerms]] > 1 && [$net getWire] eq "NULL"} {
-        error "eco: net [$net getName] has no wires after detailed routing"
-    }
-}
+file delete $route_input $routed_rc
 puts "eco: [llength $nets] changed nets routed, no markers, $restarts restarts, $rounds marker rounds"
 
-# Extract the routed layout in a session of its own
-# A layout saved after extract_parasitics loses the router's patches, so this session only reads the
-# SPEF that the other one writes.
-set routed $work/routed.odb
-write_db $routed
-set spef $work/routed.spef
-puts "eco: extracting $routed"
-exec env BLOCK=$block STAGE=eco_extract SCRIPT=lib/extract INPUT=$routed OUTPUT= \
-    REPORT=build/$block/reports/eco_extract.rpt SDC=$::env(SDC) CORNER=SS TREE_BUILT=1 SPEF=$spef \
-    openroad -exit -no_init -threads $flow_threads flow/lib/stage.tcl > $work/extract.log 2>@1
-source flow/lib/net_names.tcl
-read_spef -corner SS $spef
-read_spef -corner FF $spef
-
-# Repair setup on the extracted wires
-# New cells on a failing functional path move one flavour faster, in rounds. The flavours share one
-# layout, so no wire moves.
-set cells [new_cells $start]
-report_changed_timing $cells "routed"
-set swapped [speed_up_new_cells $cells 0.0]
-puts "eco: $swapped new cells one flavour faster"
-report_changed_timing $cells "repaired"
-
-# Report
-lassign [count_change $start 250] added moved removed
-puts "eco: $added cells added, $moved moved, $removed removed; [expr {$added + $moved}] added and moved of 250"
+# Finish on the routed layout
+# This session holds the layout before the route, so the extraction, the flavour repair and the count
+# run in a session of their own on the routed database (flow/gve_slice/eco_finish.tcl), whose output is
+# the stage's.
+set stream [open $work/start.txt w]
+puts $stream $start
+close $stream
+exec env BLOCK=$block STAGE=eco_finish SCRIPT=gve_slice/eco_finish INPUT=$routed OUTPUT=$::env(OUTPUT) \
+    REPORT=$work/finish.rpt SDC=$::env(SDC) CORNER=$::env(CORNER) TREE_BUILT=1 \
+    openroad -exit -no_init -threads $flow_threads flow/lib/stage.tcl >@ stdout 2>@ stderr
+set ::env(OUTPUT) ""
+file delete $routed
 set report [open $report_file a]
-puts $report "cells added $added, moved $moved, removed $removed"
-puts $report "detailed route markers $markers"
+puts $report [read_text $work/finish.rpt]
 close $report
-report_design_timing
-report_stage $report_file
