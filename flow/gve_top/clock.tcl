@@ -140,14 +140,100 @@ proc buffer_far_branches {distance} {
 }
 buffer_far_branches 100.0
 
+# Split slow upper tree nets
+# The builder gave one upper net of the register tree 18 leaf buffers spread over 82 x 35 um of the
+# west leg. On top-route-16 its far leaf buffers' inputs slewed 175 ps at SS on placement estimates,
+# and their leaves clocked u_vecbuf's vector write registers about 100 ps after the mean on extracted
+# wires, which made them miss hold from vu_vec_data by 39.9 ps at FF. A tree net whose slowest sink
+# is slower than LIMIT ps at SS gets the strongest buffer as its driver; one that has it already
+# gives the sinks beyond half its reach a copy of that driver, fed from the same net.
+proc split_slow_tree_nets {limit} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+    set split 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        estimate_parasitics -placement
+        set changed 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set driver [net_driver $net]
+            if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            set slowest 0.0
+            set sinks {}
+            lassign [inst_center [$driver getInst]] dx dy
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+                lassign [inst_center [$iterm getInst]] x y
+                lappend sinks [list $iterm [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+            }
+            if {$slowest <= $limit} {
+                continue
+            }
+            if {[[$driver getInst] getMaster] ne $master} {
+                [$driver getInst] swapMaster $master
+                puts [format "clock: %s's driver upsized, slowest sink %.0f ps" [$net getName] $slowest]
+                incr changed
+                continue
+            }
+            set feed [[[$driver getInst] findITerm A] getNet]
+            set reach [tcl::mathfunc::max 0 {*}[lmap sink $sinks {lindex $sink 1}]]
+            set far {}
+            foreach sink $sinks {
+                if {[lindex $sink 1] > $reach / 2.0} {
+                    lappend far $sink
+                }
+            }
+            if {$feed eq "NULL" || [llength $far] < 2} {
+                continue
+            }
+            set copy [odb::dbInst_create $block $master "clkbuf_tree_split_$split"]
+            [$copy findITerm A] connect $feed
+            set branch [odb::dbNet_create $block "clknet_tree_split_$split"]
+            $branch setSigType CLOCK
+            [$copy findITerm Y] connect $branch
+            set sx 0
+            set sy 0
+            foreach sink $far {
+                lassign $sink iterm distance x y
+                $iterm disconnect
+                $iterm connect $branch
+                incr sx $x
+                incr sy $y
+            }
+            $copy setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+            $copy setPlacementStatus PLACED
+            puts [format "clock: %s split, slowest sink %.0f ps, %d of %d sinks to %s" [$net getName] $slowest \
+                [llength $far] [llength $sinks] [$copy getName]]
+            incr split
+            incr changed
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    puts "clock: $split slow tree nets split"
+}
+split_slow_tree_nets 100.0
+
 # Reorder the chains by clock leaf
 restitch_by_clock build/$block/scan/stitched.txt build/$block/scan/chains.txt
 detailed_placement -max_displacement {100 100}
 
 # Read the port budgets again against the built tree
+# The SDC refers the port delays to the register nearest the mean clock arrival, chosen when it is
+# read, so the wires are estimated first. Without them, top-route-17 chose u_tree/res_credit[3],
+# which three far-branch buffers clock about 170 ps after the mean once the wires count.
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
 estimate_parasitics -placement
+read_constraints $::env(SDC)
 
 # Clock the slices
 # Each slice's registers sit its own tree's latency behind its clk pin. Trunks run from the clk port
@@ -171,6 +257,78 @@ set ::trunk_buffer BUFx12f_ASAP7_75t_SL
 delay_register_tree clk $target
 delay_register_tree axi_clk $target
 set ::trunk_buffer BUFx12f_ASAP7_75t_R
+detailed_placement -max_displacement {100 100}
+
+# Delay u_split's spare registers
+# Each slice's seg_ready reaches the select of u_split's spare registers across the bus channel, and
+# slice 3's, the furthest, missed setup by 24.9 ps at SS on top-route-16 after its timing ECO. Its
+# launch clock runs down slice 3's own trunk and tree and shares only the clk port with the spare
+# registers' capture clock, so the 5% derate takes about 70 ps of the period. The spare registers
+# feed only the output registers and each other, with over 600 ps of setup to spare, so both gated
+# trees are delayed by DELAY ps behind their gates.
+proc mean_pin_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [pin_arrival $iterm]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+proc delay_gated_tree {gate delay} {
+    set block [ord::get_db_block]
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set inst [$block findInst $gate]
+    set output [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    set queue [list $output]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[is_flop [$iterm getInst]]} {
+                lappend sinks $iterm
+            } elseif {[set next [[[$iterm getInst] findITerm Y] getNet]] ne "NULL"} {
+                lappend queue $next
+            }
+        }
+    }
+    set start [mean_pin_arrival $sinks]
+    set step 16.0
+    set added 0
+    lassign [inst_center $inst] x y
+    for {set round 0} {$round < 3} {incr round} {
+        set mean [mean_pin_arrival $sinks]
+        set count [expr {int(round(($start + $delay - $mean) / $step))}]
+        if {$count <= 0} {
+            break
+        }
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        regsub -all {[/.]} $gate _ name
+        set net [insert_chain ${name}_delay_$round $count $output [expr {$x / $dbu}] [expr {$y / $dbu}] \
+            BUFx4_ASAP7_75t_R]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr added $count
+        estimate_parasitics -placement
+        if {$round == 0} {
+            set step [expr {max(6.0, ([mean_pin_arrival $sinks] - $mean) / $count)}]
+        }
+    }
+    puts [format "clock: %s's %d registers at %.1f ps, %.1f ps later, %d delay buffers" $gate [llength $sinks] \
+        [mean_pin_arrival $sinks] [expr {[mean_pin_arrival $sinks] - $start}] $added]
+}
+estimate_parasitics -placement
+delay_gated_tree u_split/u_spare0_gate.u_icg 45.0
+delay_gated_tree u_split/u_spare1_gate.u_icg 45.0
 detailed_placement -max_displacement {100 100}
 
 # Pad the early port registers

@@ -5,6 +5,13 @@ source flow/gve_top/trunk_balance.tcl
 source flow/gve_top/func_setup.tcl
 source flow/gve_top/route_layers.tcl
 
+# Read the SDC on placement estimates
+# The port delays' reference register is chosen when the SDC is read (see the tree stage). Read before
+# any wire was estimated, it was u_tree/res_credit[3] on top-route-17, 170 ps after the mean on the
+# estimates, and the channel inputs read up to -164 ps there.
+estimate_parasitics -placement
+read_deferred_constraints
+
 # Balance the slices' trunks on a first global route
 global_route -congestion_iterations 10 -allow_congestion
 estimate_parasitics -global_routing

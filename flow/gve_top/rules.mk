@@ -36,7 +36,8 @@ $(foreach stage,$(TREE_STAGES),$(eval gve_top_$(stage)_CORNERS := SS FF))
 # The stages on extracted wires read the SDC after the SPEF, so that the port budgets' reference register
 # is the one sign-off chooses: chosen before, on top-route-13 it stood 13.3 ps early at SS, and route
 # repair put three hold buffers on vu_res_ready's fan-out for hold misses that sign-off does not see.
-$(foreach stage,route_repair timing_eco hold_eco,$(eval gve_top_$(stage)_SDC_AFTER := 1))
+# The global route reads it after the placement estimates.
+$(foreach stage,global_route route_repair timing_eco hold_eco,$(eval gve_top_$(stage)_SDC_AFTER := 1))
 $(foreach stage,$(filter-out cts,$(TREE_STAGES)),$(eval gve_top_$(stage)_TREE := 1))
 $(eval $(call stage_rules,gve_top,stitch,gve_top/scan,build/gve_top/detail_place.odb,$(gve_top_VIEWS) build/gve_slice/scan/chains.txt))
 $(eval $(call stage_rules,gve_top,cts,gve_top/clock,build/gve_top/stitch.odb,$(gve_top_VIEWS) flow/lib/clock.tcl flow/lib/trunks.tcl flow/gve_top/trunk_balance.tcl flow/gve_top/func_setup.tcl))
@@ -48,7 +49,7 @@ $(eval $(call extract_rules,gve_top))
 $(eval $(call stage_rules,gve_top,timing_eco,lib/timing_eco,build/gve_top/route_repair.odb,$(gve_top_VIEWS) build/gve_top/route_repair.spef flow/lib/net_names.tcl))
 build/gve_top/stamps/timing_eco.stamp: build/gve_top/route_repair.spef
 # Hold buffers for the misses that flavour swaps leave, as on the slice
-$(eval $(call stage_rules,gve_top,hold_eco,lib/hold_eco,build/gve_top/timing_eco.odb,$(gve_top_VIEWS) flow/lib/net_names.tcl flow/lib/extract.tcl flow/lib/hold_route.tcl))
+$(eval $(call stage_rules,gve_top,hold_eco,gve_top/hold_eco,build/gve_top/timing_eco.odb,$(gve_top_VIEWS) flow/lib/hold_eco.tcl flow/lib/net_names.tcl flow/lib/extract.tcl flow/lib/hold_route.tcl))
 $(eval $(call stage_rules,gve_top,final,lib/final,build/gve_top/hold_eco.odb,$(gve_top_VIEWS) flow/lib/net_names.tcl))
 TOP_LEFS := $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x128.lef $(GVE_SLICE_VIEWS)/gve_slice.lef
 $(eval $(call gds_rules,gve_top,$(TOP_LEFS),$(CELL_GDS) build/gve_slice/final.gds))
