@@ -48,7 +48,7 @@
       "+test=dr7_resfull",
       "+test=dr8_axireset +axi_parity=1",
       "+test=core_reset+done_reset+done_axi_reset +lat=32",
-      "+test=limits +lat=1",
+      "+test=limits+held_timing +lat=1",
       "+test=backpressure +lat=32 +seed=3",
       "+test=random +seed=7 +axi_parity=1"
     ]

@@ -12,8 +12,8 @@ ECO_THREADS ?= $(or $(NUM_THREADS),4)
 # follow one another in one run
 ECO_BENCH_RUNS ?= test=workload,lat=20 test=revb_rows test=revb_overlap,lat=32 test=revb_reset,lat=32 \
     test=dr6_vshape test=dr1_parity,axi_parity=1 test=dr5_stall test=dr7_resfull \
-    test=core_reset+done_reset+done_axi_reset,lat=32 test=limits,lat=1 test=backpressure,lat=32,seed=3 \
-    test=random,seed=7,axi_parity=1
+    test=core_reset+done_reset+done_axi_reset,lat=32 test=limits+held_timing,lat=1 \
+    test=backpressure,lat=32,seed=3 test=random,seed=7,axi_parity=1
 
 ECO_BENCH_FILES = rtl/models/*.v rtl/*.v model/gve_model.sv tb/gve_tb_pkg.sv tb/gve_tb_pc.sv \
     tb/gve_tb_accum_monitor.sv tb/gve_tb.sv

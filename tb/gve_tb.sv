@@ -2384,6 +2384,44 @@ module gve_tb;
     finish();
   endfunction
 
+  // Hold a slow tile together with a faster one
+  //
+  // While a slice holds two descriptors, each timing field in force is the slower of the two. Because the
+  // tiles have 16 chunks, successive reads go to different bank groups and tCCD_S spaces them. The third and
+  // fourth tiles are both slow, so a slow tile meets a faster one in each descriptor slot, whichever slot the
+  // first tile takes.
+  function automatic void run_held_timing();
+    timing_t slow [3];
+
+    // Slow down tCCD_S, and other fields as well in the later tiles
+    slow[0] = BENCH_TIMING;
+    slow[0].ccd_s = 3;
+    slow[0].ccd_l = 3;
+    slow[1] = BENCH_TIMING;
+    slow[1].ccd_s = 5;
+    slow[1].ccd_l = 7;
+    slow[1].rrd = 5;
+    slow[1].mac = 9;
+    slow[2] = BENCH_TIMING;
+    slow[2].ccd_s = 7;
+    slow[2].ccd_l = 9;
+    slow[2].faw = 25;
+    slow[2].mac = 7;
+
+    // Queue slow, fast, slow, slow and fast tiles of one shape
+    set_timing(slow[0]);
+    add_tile(MODE_K, 64, 4096);
+    set_timing(BENCH_TIMING);
+    add_tile(MODE_K, 64, 4096);
+    set_timing(slow[1]);
+    add_tile(MODE_K, 64, 4096);
+    set_timing(slow[2]);
+    add_tile(MODE_K, 64, 4096);
+    set_timing(BENCH_TIMING);
+    add_tile(MODE_K, 64, 4096);
+    finish();
+  endfunction
+
   // Hold back every ready and the vector stream
   function automatic void run_backpressure();
     set_timing(BENCH_TIMING);
@@ -2512,6 +2550,7 @@ module gve_tb;
       "done_reset": run_done_reset();
       "done_axi_reset": run_done_axi_reset();
       "limits": run_limits();
+      "held_timing": run_held_timing();
       "backpressure": run_backpressure();
       "random": run_random();
       "tiles": run_tiles();
