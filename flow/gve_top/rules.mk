@@ -15,8 +15,9 @@ export GVE_SLICE_VIEWS
 gve_top_VIEWS := $(GVE_SLICE_VIEWS)/gve_slice.lef $(foreach corner,$(CORNERS),$(GVE_SLICE_VIEWS)/gve_slice_$(corner).lib) \
     $(foreach corner,SS FF,$(GVE_SLICE_VIEWS)/gve_slice_$(corner).latency)
 
-# The top's flow is on the critical path of make signoff, beside only the slice's sign-off
-gve_top_THREADS ?= 12
+# The top's flow is on the critical path of make signoff, beside only the slice's sign-off. Its layouts
+# from top-route-17 on are made at 10 threads, which leaves room for the slice's runs beside it.
+gve_top_THREADS ?= 10
 
 $(eval $(call synth_rules,gve_top))
 
