@@ -404,25 +404,21 @@ pins, outline, abstract and clock tree are revision A's, and so is the whole
 top layout. Both revisions build from the same sources: ``eco/``
 holds revision B's change as a patch that make applies to a copy.
 
-Not signed off
+Sign-off state
 --------------
 
-The slice is signed off on the current RTL: ``slice-route-08`` passes
-sign-off (``signoff-21``) with setup +6.7 ps at SS, hold +7.3 ps at FF, a
-static drop at SS of 0.439% on VDD and 0.450% on VSS, and port skew of
-46.6 ps. The rest is not signed off:
+Revision A is signed off at both levels on the current RTL: the slice
+``slice-route-08`` (``signoff-25``: setup +6.7 ps at SS, hold +7.3 ps at FF,
+static drop at SS 0.439% on VDD and 0.450% on VSS, port skew 46.6 ps) and
+the top ``top-route-18`` (``signoff-26``: setup +5.1 ps at SS, hold +1.0 ps
+at FF, static drop at SS 1.841% on VDD and 1.911% on VSS, port skew
+44.0 ps). Revision B's slice is signed off (``signoff-23``, 192 cells
+added). So is revision B's top on it (``signoff-27``). The rest is open:
 
-- The top is not signed off on the slice's views of ``slice-route-08``.
-  Its last layout, ``top-route-16``, missed setup by 24.9 ps at SS on slice
-  3's ``seg_ready`` into ``u_split``'s spare registers and had no final
-  layout, and the top RTL has changed since (the AXI phase across an AXI
-  reset).
-- Revision B has no layout on ``slice-route-08``.
 - Flat timing across the levels was last run on ``top-route-15``, where it
   missed setup at SS by 42.8 ps, partly through the views' missing derate
   above.
-- The slice's utilization was 55.9% on ``slice-route-07``, over the plan's
-  52% within 3 points.
+- The slice's utilization is 56.3%, over the plan's 52% within 3 points.
 - Every figure that passes through an SRAM rests on its typical view alone
   and is an estimate, IR drop included.
 - The latency table above and the hand-off views are from layouts before

@@ -92,6 +92,15 @@ signoff-20      dab1c9b    gve_slice  final          +6.8      0         +7.6   
 signoff-21      79bec04    gve_slice  final          +6.7      0         +7.3     \-        0       [64]
 eco-05          79bec04    gve_slice  revision B     \-        \-        \-       0         64      192 added [65]
 top-route-16    79bec04    gve_top    hold ECO       -24.9     \-        -39.9    0         0       [66]
+top-route-17    7e1e177 *  gve_top    global route   -104.0    \-        \-       \-        \-      [67]
+eco-06          9220477    gve_slice  revision B     +8.5      \-        +7.7     0         0       192 added [68]
+signoff-22      9220477    gve_slice  revision B     +6.6      0         +7.7     \-        0       [69]
+signoff-23      20d8043    gve_slice  revision B     +6.6      0         +7.7     \-        0       [70]
+top-route-18    d0df429    gve_top    final          +8.1      0         +2.5     0         0       [71]
+signoff-24      7e1e177 *  gve_top    final          \-        0         \-       \-        0       [72]
+signoff-25      20d8043    gve_slice  final          +6.7      0         +7.3     \-        0       [73]
+signoff-26      d0df429    gve_top    final          +5.1      0         +1.0     \-        0       [74]
+signoff-27      d0df429    gve_top    revision B     +5.1      0         +1.0     \-        0       [75]
 ==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
 
 From ``slice-cts-01`` on, slack and hold are with the built tree and placement
@@ -246,6 +255,20 @@ revision B ECO on ``slice-route-08``: its detailed route left 64 markers in
 each of its three rounds, and the stage stopped. [66] On ``slice-route-08``'s
 views; the flow's figures after the timing ECO and before the hold ECO,
 whose route session then stopped with 2 nets unrouted; no final layout.
+[67] The SDC read before the wires were estimated chose a reference register
+170 ps after the mean; the global route's setup repair ended at -104.0 ps
+and its hold repair stopped on RSZ-3009; no layout (``runs/route-14.rst``). [68] Revision B's ECO on
+``slice-route-08``, each detailed route in a session of its own: one DRT-1231
+restart, no marker; the flow's figures. [69] SIGNOFF OPEN on mutants (25 of
+30), every other check passes; recorded. [70] SIGNOFF PASS with
+``held_timing`` (mutants 26 of 30), recorded. [71] At 10 threads on
+``slice-route-08``'s views; the flow's figures after the second hold ECO.
+[72] On the first hold ECO's layout: SIGNOFF FAIL on port skew (50.0 ps) and
+levels (the slice's run older than the top RTL change); slack passes. [73]
+The slice signed off again on the current bench, SIGNOFF PASS, recorded.
+[74] SIGNOFF PASS, recorded; port skew 44.0 ps, IR 1.911%. [75] Revision B's
+top: ``top-route-18`` with revision B's slice views and GDS, SIGNOFF PASS,
+recorded.
 
 A star marks RTL of that commit run with flow scripts from before they were
 committed.
@@ -306,6 +329,9 @@ The records in this folder, by title:
 - Closure of the new layout: where each level's IR drop lies, the four-state
   check's race, the slice's port registers and clock nets, its passing
   sign-off, and the top and revision B laid out on it.
+- Closure of the new layout, second pass: DONE across an AXI reset, the
+  top's spare registers, west-leg tree and reference register, revision B's
+  route and mutants, and both revisions signed off.
 
 The pictures in ``runs/pictures`` are drawn by ``make pictures`` from the
 placed databases (``scripts/layout_boxes.tcl`` and

@@ -19,37 +19,34 @@ light blue, SRAMs in orange, standard cells in dark blue (the channel ports'
 buffers in the band under the slices), the notch in dark grey and the bus
 channel in light grey.
 
-**Status: the slice is signed off on the current RTL (`signoff-21`, SIGNOFF
-PASS); the top and revision B are not.** Commit `5c4399d` changed the RTL of
-both levels, and `slice-route-07` and `top-route-15` failed sign-off
-(`runs/route-12.rst`). This pass (`runs/route-13.rst`) read each failure's
-cause and changed the flow:
+**Status: revision A is signed off at both levels on the current RTL: the
+slice `slice-route-08` (`signoff-25`) and the top `top-route-18`
+(`signoff-26`), both SIGNOFF PASS. Revision B's slice is signed off
+(`signoff-23`); its top on it as well (`signoff-27`).** This pass (`runs/route-14.rst`)
+changed the top's RTL and the flow:
 
-- the slice's macro grid puts M5 straps 0.675 um apart over the SRAMs (the
-  drop at SS lay in the M4-to-M5 vias), a slow clock net's far sinks get a
-  copy of its driver, slew is repaired again after route repair's timing
-  repair, the hold ECO routes again the nets that route repair left with
-  markers and lifts every late port register (through any logic, as sign-off
-  counts them), and a second hold ECO mends hold after the lifts;
-- the slice's channel budgets are 440 ps in and 422 ps out, for the top's
-  band buffer (42 ps) and the margin that the top keeps on the command-ready
-  inputs, which had made the top clock the slices up to 48 ps late;
-- the top's M7 straps repeat every 4.32 um, 31 to a slice pitch, with each
-  slice's middle between its two rails (sign-off feeds a slice's current at
-  the middle of its M6 pins), and route repair lifts late port registers;
-- the four-state check takes registers from Liberty stand-ins, so the routed
-  clock trees no longer race in zero delay.
+- the AXI phase stops only while both resets are asserted, so DONE counts a
+  tile once when its last result leaves as the AXI domain leaves reset
+  (new bench test `done_axi_reset`), and a new test `held_timing` holds a
+  slow tile beside a faster one (revision B's mutants 26 of 30);
+- the top's tree stage delays `u_split`'s spare-register trees behind their
+  gates (slice 3's `seg_ready` into them had missed setup by 24.9 ps), gives
+  a slow upper tree net's far sinks a copy of its driver (the west leg's
+  vector write registers had stood about 100 ps late), and the tree and
+  global-route stages read the SDC after the wires are estimated, since it
+  chooses the port budgets' reference register when read;
+- the top's hold ECO routes nets that the incremental global route left
+  without guides, and lifts late port registers through any logic after
+  speeding their setup paths by flavour;
+- revision B's ECO routes each time in a session of its own, which cleared
+  the 64 markers that a restart in the same session had left.
 
-`slice-route-08` passes sign-off: setup +6.7 ps, hold +7.3 ps, IR drop at
-SS 0.439% on VDD and 0.450% on VSS, port skew 46.6 ps, clock slew 46.7 ps,
-routing, DRC and LVS. The top laid out on its views (`top-route-16`) still
-misses setup by 24.9 ps on slice 3's `seg_ready` into `u_split`'s spare
-registers, which their gated tree clocks about 80 ps early, and its hold
-ECO stopped with 2 nets unrouted; revision B's ECO on the new slice
-(`eco-05`) left 64 router markers. Neither is signed off
-(`runs/route-13.rst`). The runs were made target by
-target (`make slice-final`, `make top-final`, `make slice-revb`, then
-`signoff run` on each configuration), not by one `make signoff`.
+The own checks of this pass: scan shift, the four-state check on the final
+netlists, the route report and the clock report pass; `make targets` fails
+on the slice's utilization only; flat timing and `make views` were not run
+on these layouts. The runs were made target by target (`make top-final`,
+`make slice-revb`, then `signoff run` on each configuration), not by one
+`make signoff`; the top's layout is at 10 threads.
 
 ## Targets and results
 
@@ -62,32 +59,32 @@ layout with extracted wires.
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| function against the reference model, RTL | every bench run passes | 16 of 16 items at the top and 15 of 15 at the slice (12 runs each, `done_reset` in the core-reset run); revision B's own bench 14 of 14 runs | `72d4e23`, signoff-19 and signoff-18; `make eco-bench` | met |
-| throughput | at least 7.6 read beats per cycle | 7.82 | `72d4e23`, signoff-19 | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `72d4e23`, signoff-19 and signoff-18 | met, in CI |
-| mutants | 26 of 30, 14 of 20 in control | top 93.3% and 95% in control; slice 90% and 95% | `72d4e23`, signoff-19 and signoff-18 | met |
+| function against the reference model, RTL | every bench run passes | 16 of 16 items at the top and 15 of 15 at the slice (12 runs each; `done_reset` and `done_axi_reset` in the core-reset run, `held_timing` in the limits run); revision B's bench 15 of 15 items in its sign-off | `d0df429`, signoff-26, signoff-25 and signoff-23 | met |
+| throughput | at least 7.6 read beats per cycle | 7.82 | `d0df429`, signoff-26 | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `d0df429`, signoff-26 and signoff-25 | met, in CI |
+| mutants | 26 of 30, 14 of 20 in control | top, slice and revision B slice pass (revision B 26 of 30, 86.7%, and 19 of 20 in control) | `d0df429`, signoff-26, signoff-25, signoff-23 | met |
 | slice size | about 26,000 cells | 30,999 at synthesis; 44,724 placed | `c39ff89`, slice-route-07 | over the estimate, reported |
-| top size | about 14,000 cells of its own | 20,911 at synthesis; 36,333 placed | `72d4e23`, top-route-15 | over the estimate, reported |
-| setup and hold, slice | 0 at SS; hold 0 at SS, TT and FF | setup +6.7 ps at SS (`pc0_cmd_ready` into a scheduler clock gate, on the 440 ps channel budget); hold +7.3 ps at FF | `79bec04`, slice-route-08, signoff-21 | met |
-| setup and hold, top | 0 | top-route-15 (signoff-19): setup -26.9 ps at SS (slice 3's `seg_ready` into `u_split`'s spare registers), hold +4.0 ps at FF; top-route-16 (flow, after its timing ECO): setup -24.9 ps on the same path with slice 3 aimed only 1.9 ps late, and hold -39.9 ps at FF from `vu_vec_valid` into the lifted beat address registers; its hold ECO stopped with 2 nets unrouted | `72d4e23`, signoff-19; `79bec04`, top-route-16 | open |
-| port skew | at most 5% of the period at the port registers | slice 46.6 ps at SS (0 of 1,568 over); top: see its sign-off row | `79bec04`, signoff-21 | met in the slice |
-| cross-level clock skew | within 5% of the period (47 ps) | 38.2 ps at SS (slice 3) | `72d4e23`, `make clock-report` on top-route-15 | met |
+| top size | about 14,000 cells of its own | 22,075 at synthesis; 35,434 placed and routed without taps and fill | `d0df429`, top-route-18 | over the estimate, reported |
+| setup and hold, slice | 0 at SS; hold 0 at SS, TT and FF | setup +6.7 ps at SS (`pc0_cmd_ready` into a scheduler clock gate, on the 440 ps channel budget); hold +7.3 ps at FF | `d0df429`, slice-route-08, signoff-25 | met |
+| setup and hold, top | 0 | setup +5.1 ps at SS (`scan_in[7]` into `u_tree`), hold +1.0 ps at FF | `d0df429`, top-route-18, signoff-26 | met |
+| port skew | at most 5% of the period at the port registers | slice 46.6 ps at SS (0 of 1,568 over), top 44.0 ps at SS (0 of 422 over) | `d0df429`, signoff-25, signoff-26 | met |
+| cross-level clock skew | within 5% of the period (47 ps) | 15.6 ps | `d0df429`, `make clock-report` on top-route-18 | met |
 | slice routing | no violation, no overflow | no overflow; route repair's detailed route left 11 markers on 6 nets at the west end of the port band, which the hold ECO routed again with no marker left; sign-off's routing and DRC checks pass | `79bec04`, slice-route-08 | met |
-| top routing | no violation, no overflow | no overflow in any macro channel; detailed routes clean (`make route-report`) | `72d4e23`, top-route-15 | met |
-| slice utilization | 52% | 55.9% routed (`make targets`) | `c39ff89`, slice-route-07 | open: 0.9 points over the 3-point band |
-| top logic utilization | 54% | 53.3% routed (`make targets`) | `72d4e23`, top-route-15 | met |
+| top routing | no violation, no overflow | no overflow in any macro channel; detailed routes clean (`make route-report`) | `d0df429`, top-route-18 | met |
+| slice utilization | 52% | 56.3% routed (`make targets`) | `d0df429`, slice-route-08 | open: 1.3 points over the 3-point band |
+| top logic utilization | 54% | 53.0% routed (`make targets`) | `d0df429`, top-route-18 | met |
 | channels between slices | at most 12 um | 10.044 um | top-place-01 | met |
-| SLVT share | at most 25% of cells | 2.18% slice, 5.38% top | `make targets` on top-route-15 | met |
-| IR drop at SS | slice 0.6%, top 2.4%, sum 3% per rail | slice VDD 0.439%, VSS 0.450% (signoff-21); top: see its sign-off row (the power-stage analysis of run ir-top read 11.5 mV on VSS, 1.83%, with the new M7 straps); estimates, since the SRAMs' power is only what their views state, and sign-off adds the specification's 3 mW a macro to its Liberty power (8.84 mW an accumulator SRAM) | signoff-21, ir-top | met in the slice |
-| slew | 320 ps | slice 297.0 ps at SS | `79bec04`, signoff-21 | met in the slice |
-| DRC and LVS | clean | both levels: lvs 7 of 7 items, drc 3 of 3 items (the top on the deck's sample of windows) | signoff-18, signoff-19 | met, the top's DRC on a sample |
-| sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; recorded | `79bec04`, slice-route-08, signoff-21 | met |
-| sign-off, top | SIGNOFF PASS | top-route-15: SIGNOFF FAIL on slack, ir, clocks and levels (signoff-19); top-route-16 on the signed-off slice not yet signed off | `72d4e23`, signoff-19; `79bec04`, top-route-16 | open |
-| sign-off, revision B slice | SIGNOFF PASS, at most 250 cells added and moved | on slice-route-07 (signoff-18b): SIGNOFF FAIL on revision A's ir, clocks and electrical, mutants 83.3%, 192 added, 0 moved; on slice-route-08 the ECO (eco-05) placed its 192 cells but its detailed route left 64 markers after three rounds, so it has no layout | `4eb0455`, signoff-18b; `79bec04`, eco-05 | open |
-| sign-off, revision B top | SIGNOFF PASS, nothing of the top's own changed | signoff-19b on top-route-15: SIGNOFF FAIL on revision A's setup path (-31.2 ps) and port skew, the slices' lane-valid arcs within 1 ps of revision A's; not run in this pass, since neither revision B's slice nor the top was laid out | `4eb0455`, signoff-19b | open |
-| flat timing across the hierarchy | 0 | with sign-off's SDC of each mode and corner: setup -42.8 ps at SS (func), TNS -4,199 ps; +184.7 ps at FF; hold +8.4 ps at SS and +4.0 ps at FF; shift met | `make flat-sta` on top-route-15 | open |
-| scan shift through every chain | every chain shifts | every chain of both levels shifts with no mismatch on the final netlists (2 in the slice, 9 at the top) | `make scan-sim` on top-route-15 | met |
-| four-state simulation | no control output unknown after reset | none unknown on the RTL, the synthesized netlists and the final netlists of top-route-15 with slice-route-07 (262 cycles), with registers from Liberty stand-ins (`xcheck-trace`) | `ada981c` | met; final netlists of this pass: see the own checks |
+| SLVT share | at most 25% of cells | 3.60% slice, 3.42% top | `make targets` on top-route-18 | met |
+| IR drop at SS | slice 0.6%, top 2.4%, sum 3% per rail | slice VDD 0.439%, VSS 0.450%; top VDD 1.841%, VSS 1.911% (12.0 mV); sums 2.280% and 2.360% (`make targets`); estimates, since the SRAMs' power is only what their views state, and sign-off adds the specification's 3 mW a macro to its Liberty power (8.84 mW an accumulator SRAM) | signoff-25, signoff-26 | met |
+| slew | 320 ps | slice 297.0 ps, top 298.1 ps at SS | signoff-25, signoff-26 | met |
+| DRC and LVS | clean | both levels and revision B's slice: lvs 7 of 7 items, drc 3 of 3 items (the top on the deck's sample of windows) | signoff-25, signoff-26, signoff-23 | met, the top's DRC on a sample |
+| sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; recorded | `d0df429`, slice-route-08, signoff-25 | met |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; recorded (signoff-24, before the last hold ECO, failed port skew at 50.0 ps and levels on the slice's stale run) | `d0df429`, top-route-18, signoff-26 | met |
+| sign-off, revision B slice | SIGNOFF PASS, at most 250 cells added and moved | **SIGNOFF PASS**, 29 checks; 192 cells added, 0 moved; setup +6.6 ps, hold +7.7 ps, port skew 47.0 ps (signoff-22 before `held_timing`: mutants 25 of 30) | `20d8043`, eco-06, signoff-23 | met |
+| sign-off, revision B top | SIGNOFF PASS, nothing of the top's own changed | **SIGNOFF PASS**, 30 checks; no cell of the top changed; setup +5.1 ps, hold +1.0 ps, port skew 44.0 ps, as revision A's top | `d0df429`, signoff-27 | met |
+| flat timing across the hierarchy | 0 | top-route-15: setup -42.8 ps at SS (func); not run on top-route-18 | `make flat-sta` on top-route-15 | open |
+| scan shift through every chain | every chain shifts | every chain of both levels shifts with no mismatch on the final netlists (2 in the slice, 9 at the top) | `make scan-sim` on top-route-18 | met |
+| four-state simulation | no control output unknown after reset | none unknown on the final netlists of top-route-18 with slice-route-08 (262 cycles), with registers from Liberty stand-ins | `make xcheck-final` on top-route-18 | met |
 | outline | about 478 x 222 um | 534.006 x 264.924 um, with a 12-row port band under the slices | `f24400e`, top-route-04 | larger: the slice is 123.9 x 148.2 um |
 
 ## RTL freeze
@@ -112,7 +109,7 @@ each with the report that asked for it:
 The two ready ports still arrive late at the top, now at the registers' D
 pins: see the top's slack in `runs/signoff-03.rst`.
 
-Two design bugs changed the RTL again, each with a test of the bench that
+Three design bugs changed the RTL again, each with a test of the bench that
 failed before the change and passes after it:
 
 - DONE missed a tile whose last result left as a core reset took effect
@@ -126,6 +123,9 @@ failed before the change and passes after it:
   last group has been sent, and sets the lane-valid bits at the registers'
   inputs; revision A keeps one register for each lane-valid output for this
   (`d419ec3`, `5c4399d`).
+- DONE counted a tile twice when its last result left as the AXI domain
+  left reset (`done_axi_reset`: 2 of 38 cases counted twice). The AXI phase
+  now stops only while both domains are in reset (`830d85c`).
 
 The hold ECO's slew step of run `slew-trial` did not route clean and is not
 in the flow.
