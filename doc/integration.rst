@@ -415,9 +415,9 @@ at FF, static drop at SS 1.841% on VDD and 1.911% on VSS, port skew
 44.0 ps). Revision B's slice is signed off (``signoff-23``, 192 cells
 added). So is revision B's top on it (``signoff-27``). The rest is open:
 
-- Flat timing across the levels was last run on ``top-route-15``, where it
-  missed setup at SS by 42.8 ps, partly through the views' missing derate
-  above.
+- Flat timing across the levels on ``top-route-18`` misses setup at SS by
+  30.9 ps, partly through the views' missing derate above, and hold at FF
+  by 5.3 ps.
 - The slice's utilization is 56.3%, over the plan's 52% within 3 points.
 - Every figure that passes through an SRAM rests on its typical view alone
   and is an estimate, IR drop included.

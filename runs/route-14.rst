@@ -146,8 +146,12 @@ revision A's top.
 Not run or open
 ---------------
 
-- Flat timing (``make flat-sta``) and ``make views`` were not run on these
-  layouts.
+- Flat timing (``make flat-sta``) on ``top-route-18`` with ``slice-route-08``:
+  setup -30.9 ps at SS (``u_split/seg_data[55]`` into slice 3 through the
+  slice's input hold buffers), hold -5.3 ps at FF (slice 3's ``res_data`` into
+  ``u_tree``), against +5.1 ps and +1.0 ps at sign-off on the views.
+- ``make views`` was not run on these layouts, and the README's picture is
+  still ``top-route-15``'s placement.
 - An interrupted run of ``make top-revb-final`` at the default of 12 threads
   rebuilt the top's stages from the floorplan to the global route before it
   was stopped; the signed-off final database, DEF, netlist and GDS are those

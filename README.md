@@ -43,8 +43,9 @@ changed the top's RTL and the flow:
 
 The own checks of this pass: scan shift, the four-state check on the final
 netlists, the route report and the clock report pass; `make targets` fails
-on the slice's utilization only; flat timing and `make views` were not run
-on these layouts. The runs were made target by target (`make top-final`,
+on the slice's utilization only; flat timing misses setup by 30.9 ps and
+hold by 5.3 ps, which sign-off on the views does not see; `make views` was
+not run on these layouts. The runs were made target by target (`make top-final`,
 `make slice-revb`, then `signoff run` on each configuration), not by one
 `make signoff`; the top's layout is at 10 threads.
 
@@ -82,7 +83,7 @@ layout with extracted wires.
 | sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; recorded (signoff-24, before the last hold ECO, failed port skew at 50.0 ps and levels on the slice's stale run) | `d0df429`, top-route-18, signoff-26 | met |
 | sign-off, revision B slice | SIGNOFF PASS, at most 250 cells added and moved | **SIGNOFF PASS**, 29 checks; 192 cells added, 0 moved; setup +6.6 ps, hold +7.7 ps, port skew 47.0 ps (signoff-22 before `held_timing`: mutants 25 of 30) | `20d8043`, eco-06, signoff-23 | met |
 | sign-off, revision B top | SIGNOFF PASS, nothing of the top's own changed | **SIGNOFF PASS**, 30 checks; no cell of the top changed; setup +5.1 ps, hold +1.0 ps, port skew 44.0 ps, as revision A's top | `d0df429`, signoff-27 | met |
-| flat timing across the hierarchy | 0 | top-route-15: setup -42.8 ps at SS (func); not run on top-route-18 | `make flat-sta` on top-route-15 | open |
+| flat timing across the hierarchy | 0 | with sign-off's SDC of each mode and corner: setup -30.9 ps at SS (func; `u_split`'s `seg_data` into slice 3 through its input hold buffers), TNS -695.1 ps; hold -5.3 ps at FF (slice 3's `res_data` into `u_tree`), +3.7 ps at SS | `make flat-sta` on top-route-18 | open: the views leave out the derate inside the slice |
 | scan shift through every chain | every chain shifts | every chain of both levels shifts with no mismatch on the final netlists (2 in the slice, 9 at the top) | `make scan-sim` on top-route-18 | met |
 | four-state simulation | no control output unknown after reset | none unknown on the final netlists of top-route-18 with slice-route-08 (262 cycles), with registers from Liberty stand-ins | `make xcheck-final` on top-route-18 | met |
 | outline | about 478 x 222 um | 534.006 x 264.924 um, with a 12-row port band under the slices | `f24400e`, top-route-04 | larger: the slice is 123.9 x 148.2 um |
