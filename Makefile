@@ -165,6 +165,9 @@ $(SLICE_ABSTRACT_LEF): build/gve_slice/abstract/gve_slice_SS.lib
 $(foreach corner,$(CORNERS),build/gve_slice/abstract/gve_slice_$(corner).latency): build/gve_slice/abstract/gve_slice_%.latency: \
     build/gve_slice/abstract/gve_slice_%.lib
 	@test -f $@
+$(foreach corner,$(CORNERS),build/gve_slice/abstract/gve_slice_$(corner).spef): build/gve_slice/abstract/gve_slice_%.spef: \
+    build/gve_slice/abstract/gve_slice_%.lib
+	@test -f $@
 
 slice-place: build/gve_slice/detail_place.odb
 	CHECKS="gve_slice=$<" $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl

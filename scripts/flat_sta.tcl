@@ -1,6 +1,5 @@
 # Flat timing across the hierarchy
 
-set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set sessions [expr {[info exists ::env(FLAT_SESSIONS)] ? $::env(FLAT_SESSIONS) : {{func SS} {func FF} {shift SS} {shift FF}}}]
 set out_dir [expr {[info exists ::env(FLAT_OUT)] ? $::env(FLAT_OUT) : "build/checks/flat"}]
 file mkdir $out_dir
@@ -72,89 +71,16 @@ if {[info exists ::env(FLAT_SESSION)]} {
         stop "$file is missing"
     }
 
-    # Read the kit's cells and each level's SRAMs, as the flow reads them
-    source flow/lib/setup.tcl
-    foreach lib [liberty_files $corner {R L SL}] {
-        read_liberty $lib
+    # Read both levels, their wires and the mode's constraints (sign-off wrote them in ns and fF)
+    source flow/lib/flat_timing.tcl
+    set parasitics [expr {$estimate ? {} : [list [level_spef gve_top $corner] [level_spef gve_slice $corner]]}]
+    if {[catch {flat_read $corner [level_netlist gve_slice] [level_netlist gve_top] [level_sdc $mode $corner] ns \
+            $parasitics $ideal} instances]} {
+        stop $instances
     }
-    set sram_libs {}
-    foreach level {gve_slice gve_top} {
-        block_settings $level
-        set sram_cells($level) $macros
-        foreach lib [macro_liberty_files] {
-            dict set sram_libs $lib 1
-        }
-    }
-    foreach lib [dict keys $sram_libs] {
-        read_liberty $lib
-    }
-
-    # Link the top with the four slices as netlists
-    foreach netlist [list [level_netlist gve_slice] [level_netlist gve_top]] {
-        puts "flat_sta: reading $netlist"
-        read_verilog $netlist
-    }
-    if {[catch {link_design gve_top} linked] || !$linked} {
-        stop "gve_top does not link: $linked"
-    }
-
-    # Allow only taps, fill and decap without Liberty, since the flow's own netlist keeps them
-    set unlinked {}
-    foreach cell [get_cells -hierarchical *] {
-        if {[$cell is_leaf] && [$cell liberty_cell] eq "NULL"
-            && ![regexp {^(TAPCELL|FILLER|DECAP)} [get_property $cell ref_name]]} {
-            lappend unlinked "[get_full_name $cell] ([get_property $cell ref_name])"
-        }
-    }
-    if {[llength $unlinked]} {
-        stop "[llength $unlinked] cells have no Liberty or netlist, such as [join [lrange $unlinked 0 4] {, }]"
-    }
-    foreach slice $slices {
-        set cell [get_cells -quiet $slice]
-        if {![llength $cell] || ![get_property $cell is_hierarchical]} {
-            stop "$slice is not linked to the gve_slice netlist"
-        }
-    }
-    dict set results instances [llength [get_cells -hierarchical *]]
-
-    # Annotate each level's wires
-    if {$estimate} {
-        dict set results parasitics none
-    } else {
-        set files [list [level_spef gve_top $corner] {}]
-        foreach slice $slices {
-            lappend files [level_spef gve_slice $corner] [list -path $slice]
-        }
-        foreach {file path} $files {
-            puts "flat_sta: reading $file $path"
-            if {[catch {read_spef {*}$path $file} message]} {
-                stop "$file: $message"
-            }
-        }
-        dict set results parasitics spef
-    }
-
-    # Constrain the mode on the built clock tree
-    if {!$ideal} {
-        set ::clock_tree_built 1
-    }
-    # Sign-off's session wrote it in ns and fF; this session reports in the kit's ps.
-    set sdc [level_sdc $mode $corner]
-    set_cmd_units -time ns -capacitance fF
-    if {[catch {read_sdc $sdc} message]} {
-        stop "$sdc: $message"
-    }
-    set_cmd_units -time ps -capacitance fF
-    if {!$ideal} {
-        set_propagated_clock [all_clocks]
-    }
+    dict set results instances $instances
+    dict set results parasitics [expr {$estimate ? "none" : "spef"}]
     dict set results clocks [expr {$ideal ? "ideal" : "propagated"}]
-    set_operating_conditions -analysis_type on_chip_variation
-
-    # The slice's SRAMs keep the derate of the slice's own constraints, which the top's do not name.
-    set slice_srams [get_lib_cells [lmap cell $sram_cells(gve_slice) {string cat */ $cell}]]
-    set_timing_derate -early 0.90 -cell_delay $slice_srams
-    set_timing_derate -late 1.10 -cell_delay $slice_srams
 
     # Report slack and the worst paths
     foreach {check side} {setup max hold min} {

@@ -51,13 +51,22 @@ $(eval $(call stage_rules,gve_top,timing_eco,lib/timing_eco,build/gve_top/route_
 build/gve_top/stamps/timing_eco.stamp: build/gve_top/route_repair.spef
 # Hold buffers for the misses that flavour swaps leave, as on the slice
 $(eval $(call stage_rules,gve_top,hold_eco,gve_top/hold_eco,build/gve_top/timing_eco.odb,$(gve_top_VIEWS) flow/lib/hold_eco.tcl flow/lib/net_names.tcl flow/lib/extract.tcl flow/lib/hold_route.tcl))
-$(eval $(call stage_rules,gve_top,final,lib/final,build/gve_top/hold_eco.odb,$(gve_top_VIEWS) flow/lib/net_names.tcl))
+# Flavour swaps and hold buffers for the paths across the slices' edges, judged on flat timing with the
+# slices' final netlists and wires, which the views do not give in full (flow/gve_top/flat_eco.tcl)
+gve_top_flat_eco_CORNERS := SS FF
+gve_top_flat_eco_TREE := 1
+gve_top_flat_eco_SDC_AFTER := 1
+STAGE_REPORTS_flat_eco := flat_eco_drc.rpt congestion_flat_eco.rpt
+gve_top_FLAT_INPUTS := build/gve_slice/final.v $(foreach corner,SS FF,$(GVE_SLICE_VIEWS)/gve_slice_$(corner).spef) \
+    flow/lib/flat_timing.tcl flow/gve_top/flat_eco_sta.tcl
+$(eval $(call stage_rules,gve_top,flat_eco,gve_top/flat_eco,build/gve_top/hold_eco.odb,$(gve_top_VIEWS) $(gve_top_FLAT_INPUTS) flow/gve_top/hold_eco.tcl flow/lib/hold_eco.tcl flow/lib/net_names.tcl flow/lib/extract.tcl flow/lib/hold_route.tcl))
+$(eval $(call stage_rules,gve_top,final,lib/final,build/gve_top/flat_eco.odb,$(gve_top_VIEWS) flow/lib/net_names.tcl))
 TOP_LEFS := $(CELL_LEFS) $(PLATFORM)/lef/fakeram_256x128.lef $(GVE_SLICE_VIEWS)/gve_slice.lef
 $(eval $(call gds_rules,gve_top,$(TOP_LEFS),$(CELL_GDS) build/gve_slice/final.gds))
 build/gve_top/final.gds: build/gve_slice/final.gds
 
 # Build the slice views before any stage hashes them
-$(foreach stage,floorplan power global_place repair detail_place stitch cts global_route detail_route route_repair timing_eco hold_eco final,build/gve_top/stamps/$(stage).stamp): $(gve_top_VIEWS)
+$(foreach stage,floorplan power global_place repair detail_place stitch cts global_route detail_route route_repair timing_eco hold_eco flat_eco final,build/gve_top/stamps/$(stage).stamp): $(gve_top_VIEWS)
 build/gve_top/stamps/stitch.stamp: build/gve_slice/scan/chains.txt
 build/gve_top/scan/chains.txt: build/gve_top/stitch.odb
 	@test -f $@
