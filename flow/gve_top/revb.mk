@@ -58,9 +58,16 @@ signoff-gve_top_eco: top-revb-final signoff-gve_slice_eco signoff-gve_top own-ch
 # Scan shift through every chain of revision B's slice (chain 0 holds the three new flops) and of the top
 # around it, and the four-state check on the patched RTL and on revision B's final netlists.
 .PHONY: scan-sim-revb xcheck-revb
-scan-sim-revb: $(ECO_SLICE)/final.v $(ECO_SLICE_CHAINS_REVB) $(TOP_REVB)/final.v build/gve_top/scan/chains.txt
+# The top's order names each slice chain with its length, which revision B's ECO grows, so revision B's
+# top takes revision A's order with the slice chains' new lengths.
+$(TOP_REVB)/scan/chains.txt: build/gve_top/scan/chains.txt $(ECO_SLICE_CHAINS_REVB) scripts/revb_chains.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/revb_chains.py build/gve_top/scan/chains.txt $(ECO_SLICE_CHAINS_REVB) $@.partial
+	mv $@.partial $@
+
+scan-sim-revb: $(ECO_SLICE)/final.v $(ECO_SLICE_CHAINS_REVB) $(TOP_REVB)/final.v $(TOP_REVB)/scan/chains.txt
 	bash scripts/scan_sim.sh gve_slice build/sims/scan/gve_slice_revb $(ECO_SLICE)/final.v $(ECO_SLICE_CHAINS_REVB)
-	bash scripts/scan_sim.sh gve_top build/sims/scan/gve_top_revb $(TOP_REVB)/final.v build/gve_top/scan/chains.txt \
+	bash scripts/scan_sim.sh gve_top build/sims/scan/gve_top_revb $(TOP_REVB)/final.v $(TOP_REVB)/scan/chains.txt \
 	    $(ECO_SLICE)/final.v $(ECO_SLICE_CHAINS_REVB)
 
 xcheck-revb: $(ECO_SLICE)/patched $(ECO_SLICE)/final.v $(TOP_REVB)/final.v
