@@ -302,8 +302,16 @@ setup arc therefore holds the slice's internal data and clock delays without
 their 5%, and reads optimistic by about a tenth of the internal path plus the
 internal clock latency (18.6 ps on ``pc1_cmd_ready`` into a scheduler clock
 gate, against flat timing of the same layouts). Hold arcs err the same way.
-Time the interface between the levels flat (``make flat-sta``) as well as on
-the views.
+The setup and hold constraints of the inputs are also scalars taken at an
+ideal input slew: slice 3's first hold buffer on ``seg_data[55]``, driven
+through 78.6 ps of slew from the top's last repeater at SS, took 23 ps more
+than the view allows for, so that path read +17.5 ps on the views and
+-30.9 ps flat on ``top-route-18``. The top's flow therefore judges the paths
+across the slices' edges on flat timing in a stage of its own, after the
+hold ECO (``flow/gve_top/flat_eco.tcl``): faster flavours on the top's part
+of the setup paths, and hold buffers where flat timing reads less hold than
+the views. Time the interface between the levels flat (``make flat-sta``)
+as well as on the views.
 
 Pin order
 ---------
@@ -338,19 +346,18 @@ registers meet the slices' registers, and it reads the slice's figure from
 ===========  ==========  ==========  ==========  ===============================================
 clock pin    SS (ps)     TT (ps)     FF (ps)     source
 ===========  ==========  ==========  ==========  ===============================================
-slice        364.6       265.8       208.8       ``build/views/gve_slice/``, slice-route-06
-``clk``                                          (``d9f32f8``); revision B 364.9, 266.0, 208.9
-top ``clk``  705.5       525.2       427.0       ``build/views/gve_top/``, top-route-12
-                                                 (``41c86d5``)
-top          722.2       554.3       467.4       ``build/views/gve_top/``, top-route-12
-``axi_clk``                                      (``41c86d5``)
+slice        327.7       243.3       196.2       ``build/views/gve_slice/``, slice-route-08
+``clk``                                          (``79bec04``); revision B 328.2, 243.6, 196.5
+top ``clk``  659.3       492.0       400.1       ``build/views/gve_top/``, top-route-19
+                                                 (``bc4700e``)
+top          694.6       532.5       448.5       ``build/views/gve_top/``, top-route-19
+``axi_clk``                                      (``bc4700e``)
 ===========  ==========  ==========  ==========  ===============================================
 
 The top aims each slice's registers later than its own where the slice's
 channel inputs need the setup (specification, section Clock trees): on
-top-route-12 the slices' registers stood 16.8 to 23.5 ps after the top's
-mean at SS and 11.4 ps before to 5.1 ps after it at FF (``make
-clock-report``).
+top-route-19 the slices' registers stood 1.3 to 15.6 ps after the top's
+mean at SS and 11.6 to 0.1 ps before it at FF (``make clock-report``).
 
 Supply pins
 -----------
@@ -410,20 +417,18 @@ Sign-off state
 Revision A is signed off at both levels on the current RTL: the slice
 ``slice-route-08`` (``signoff-25``: setup +6.7 ps at SS, hold +7.3 ps at FF,
 static drop at SS 0.439% on VDD and 0.450% on VSS, port skew 46.6 ps) and
-the top ``top-route-18`` (``signoff-26``: setup +5.1 ps at SS, hold +1.0 ps
+the top ``top-route-19`` (``signoff-28``: setup +5.1 ps at SS, hold +1.0 ps
 at FF, static drop at SS 1.841% on VDD and 1.911% on VSS, port skew
-44.0 ps). Revision B's slice is signed off (``signoff-23``, 192 cells
-added). So is revision B's top on it (``signoff-27``). The rest is open:
+44.0 ps). Flat timing of the two together (``make flat-sta``) meets setup
+(+2.9 ps at SS) and hold (+1.0 ps at FF) in both modes. Revision B's slice is
+signed off (``signoff-23``, 192 cells added). So is revision B's top on it
+(``signoff-29``). The rest is open:
 
-- Flat timing across the levels on ``top-route-18`` misses setup at SS by
-  30.9 ps, partly through the views' missing derate above, and hold at FF
-  by 5.3 ps.
-- The slice's utilization is 56.3%, over the plan's 52% within 3 points.
+- The slice's utilization is 56.3%, over the plan's 52% within 3 points:
+  its hold repair added 6,983 buffers (514 um2, 2.9 points) to a core sized
+  for the placed cells before hold repair. A core of at least 18,211 um2
+  (55%) moves the slices' outline and the top's floorplan.
 - Every figure that passes through an SRAM rests on its typical view alone
   and is an estimate, IR drop included.
-- The latency table above and the hand-off views are from layouts before
-  ``slice-route-08``; ``make views`` has not run on it. The slice's own
-  views of ``slice-route-08`` give 327.7, 243.3 and 196.2 ps at SS, TT and
-  FF.
 
 The README's table of targets names the run of each figure.

@@ -101,6 +101,9 @@ signoff-24      7e1e177 *  gve_top    final          \-        0         \-     
 signoff-25      20d8043    gve_slice  final          +6.7      0         +7.3     \-        0       [73]
 signoff-26      d0df429    gve_top    final          +5.1      0         +1.0     \-        0       [74]
 signoff-27      d0df429    gve_top    revision B     +5.1      0         +1.0     \-        0       [75]
+top-route-19    bc4700e    gve_top    final          +8.3      0         +2.5     0         0       [76]
+signoff-28      bc4700e    gve_top    final          +5.1      0         +1.0     \-        0       [77]
+signoff-29      bc4700e    gve_top    revision B     +5.1      0         +1.0     \-        0       [78]
 ==============  =========  =========  =============  ========  ========  =======  ========  ======  ====================
 
 From ``slice-cts-01`` on, slack and hold are with the built tree and placement
@@ -269,6 +272,15 @@ The slice signed off again on the current bench, SIGNOFF PASS, recorded.
 [74] SIGNOFF PASS, recorded; port skew 44.0 ps, IR 1.911%. [75] Revision B's
 top: ``top-route-18`` with revision B's slice views and GDS, SIGNOFF PASS,
 recorded.
+[76] The flat ECO stage on ``top-route-18``'s hold-ECO layout: 447 cells one
+flavour faster and 3 hold buffers, from flat timing with ``slice-route-08``'s
+netlist and wires, routed with no marker; the flow's figures on the views
+after the stage; the tree to detailed-route stages built again by make at
+10 threads came out equal to ``top-route-18``'s (``runs/route-15.rst``).
+[77] SIGNOFF PASS, recorded; ``make flat-sta`` then met at every mode and
+corner (setup +2.9 ps at SS, hold +1.0 ps at FF). [78] Revision B's top:
+``top-route-19`` with revision B's slice views and GDS, SIGNOFF PASS, no
+cell of the top changed, recorded.
 
 A star marks RTL of that commit run with flow scripts from before they were
 committed.
@@ -332,6 +344,8 @@ The records in this folder, by title:
 - Closure of the new layout, second pass: DONE across an AXI reset, the
   top's spare registers, west-leg tree and reference register, revision B's
   route and mutants, and both revisions signed off.
+- Flat timing across the slices' edges: where the views and flat timing
+  part, the top's flat ECO stage, and both revisions' tops signed off again.
 
 The pictures in ``runs/pictures`` are drawn by ``make pictures`` from the
 placed databases (``scripts/layout_boxes.tcl`` and

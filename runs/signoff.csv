@@ -36,7 +36,7 @@ gve_top,bench_beats_per_cycle,7.82
 gve_top,bench_cycles,4004
 gve_top,bench_first_beat_ns,695
 gve_top,bench_last_beat_ns,3657
-gve_top,cell_area_um2,5724.81
+gve_top,cell_area_um2,5725.03
 gve_top,core_area_um2,139578
 gve_top,die_area_um2,141471
 gve_top,excepted_endpoints,848
@@ -44,16 +44,16 @@ gve_top,exceptions,7
 gve_top,hold_slack_ns,0.000952
 gve_top,max_delays_ns,7.829
 gve_top,period_ns,0.943
-gve_top,power_mw,410.666
+gve_top,power_mw,410.69
 gve_top,setup_slack_ns,0.005132
 gve_top,synth_cells,22075
 gve_top,timed_endpoints,48747
-gve_top,wire_length_um,537104
+gve_top,wire_length_um,537107
 gve_top_eco,bench_beats_per_cycle,7.82
 gve_top_eco,bench_cycles,4004
 gve_top_eco,bench_first_beat_ns,695
 gve_top_eco,bench_last_beat_ns,3657
-gve_top_eco,cell_area_um2,5724.81
+gve_top_eco,cell_area_um2,5725.03
 gve_top_eco,core_area_um2,139578
 gve_top_eco,die_area_um2,141471
 gve_top_eco,eco_cells_changed,0
@@ -62,8 +62,8 @@ gve_top_eco,exceptions,7
 gve_top_eco,hold_slack_ns,0.000952
 gve_top_eco,max_delays_ns,7.829
 gve_top_eco,period_ns,0.943
-gve_top_eco,power_mw,410.741
+gve_top_eco,power_mw,410.765
 gve_top_eco,setup_slack_ns,0.005132
 gve_top_eco,synth_cells,22075
 gve_top_eco,timed_endpoints,48747
-gve_top_eco,wire_length_um,537104
+gve_top_eco,wire_length_um,537107

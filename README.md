@@ -13,41 +13,44 @@ macros.
 ![Placed top level: the four slices along the south edge, the west leg with
 its four SRAMs, the bus channel and the notch](runs/pictures/gve_top_placed.png)
 
-The picture is the top after detailed placement (run `top-route-15`, commit
-`72d4e23`): slices in
+The picture is the top after detailed placement (run `top-route-18`, commit
+`d0df429`, drawn by `make pictures`): slices in
 light blue, SRAMs in orange, standard cells in dark blue (the channel ports'
 buffers in the band under the slices), the notch in dark grey and the bus
 channel in light grey.
 
 **Status: revision A is signed off at both levels on the current RTL: the
-slice `slice-route-08` (`signoff-25`) and the top `top-route-18`
-(`signoff-26`), both SIGNOFF PASS. Revision B's slice is signed off
-(`signoff-23`); its top on it as well (`signoff-27`).** This pass (`runs/route-14.rst`)
-changed the top's RTL and the flow:
+slice `slice-route-08` (`signoff-25`) and the top `top-route-19`
+(`signoff-28`), both SIGNOFF PASS, and flat timing of the two levels together
+meets setup and hold in both modes at SS and FF. Revision B's slice is
+signed off (`signoff-23`); its top on it as well (`signoff-29`).** This pass
+(`runs/route-15.rst`) added a stage to the top's flow:
 
-- the AXI phase stops only while both resets are asserted, so DONE counts a
-  tile once when its last result leaves as the AXI domain leaves reset
-  (new bench test `done_axi_reset`), and a new test `held_timing` holds a
-  slow tile beside a faster one (revision B's mutants 26 of 30);
-- the top's tree stage delays `u_split`'s spare-register trees behind their
-  gates (slice 3's `seg_ready` into them had missed setup by 24.9 ps), gives
-  a slow upper tree net's far sinks a copy of its driver (the west leg's
-  vector write registers had stood about 100 ps late), and the tree and
-  global-route stages read the SDC after the wires are estimated, since it
-  chooses the port budgets' reference register when read;
-- the top's hold ECO routes nets that the incremental global route left
-  without guides, and lifts late port registers through any logic after
-  speeding their setup paths by flavour;
-- revision B's ECO routes each time in a session of its own, which cleared
-  the 64 markers that a restart in the same session had left.
+- the slice's timing views leave out its 5% derate and take their input
+  constraints at an ideal slew, so the top, signed off on them, missed flat
+  timing by 30.9 ps of setup and 5.3 ps of hold across the slices' edges;
+  the top's flat ECO stage now times those paths flat with the slices'
+  netlists and wires, moves the top's cells on them one flavour faster (447
+  cells) and buffers the hold misses (3 buffers);
+- revision B's top takes a scan order with revision B's slice chain
+  lengths, which the shift simulation of revision B's top needs.
 
-The own checks of this pass: scan shift, the four-state check on the final
-netlists, the route report and the clock report pass; `make targets` fails
-on the slice's utilization only; flat timing misses setup by 30.9 ps and
-hold by 5.3 ps, which sign-off on the views does not see; `make views` was
-not run on these layouts. The runs were made target by target (`make top-final`,
-`make slice-revb`, then `signoff run` on each configuration), not by one
-`make signoff`; the top's layout is at 10 threads.
+The previous pass (`runs/route-14.rst`) changed the top's RTL for DONE across
+an AXI reset (new bench tests `done_axi_reset` and `held_timing`), the top's
+tree stage (`u_split`'s spare-register trees, the west leg's slow upper tree
+net, the SDC read after the wires are estimated), the top's hold ECO (guide-
+less nets, late port registers) and revision B's route.
+
+The own checks on `top-route-19` with `slice-route-08`: flat timing, scan
+shift at both revisions, the four-state check on the final netlists at both
+revisions, the route report and the clock report pass; `make targets` fails
+on the slice's utilization only. `make views` wrote the hand-off views of
+these layouts. The runs were made target by target, not by one `make
+signoff`: make built the top's tree to detailed-route stages again at 10
+threads (the detailed route came out equal to `top-route-18`'s), the flat ECO
+and final stages ran through the stage driver with make's settings, after
+which make found the top up to date, and then `signoff run` on each
+configuration and the own checks one by one.
 
 ## Targets and results
 
@@ -60,32 +63,32 @@ layout with extracted wires.
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| function against the reference model, RTL | every bench run passes | 16 of 16 items at the top and 15 of 15 at the slice (12 runs each; `done_reset` and `done_axi_reset` in the core-reset run, `held_timing` in the limits run); revision B's bench 15 of 15 items in its sign-off | `d0df429`, signoff-26, signoff-25 and signoff-23 | met |
-| throughput | at least 7.6 read beats per cycle | 7.82 | `d0df429`, signoff-26 | met |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `d0df429`, signoff-26 and signoff-25 | met, in CI |
-| mutants | 26 of 30, 14 of 20 in control | top, slice and revision B slice pass (revision B 26 of 30, 86.7%, and 19 of 20 in control) | `d0df429`, signoff-26, signoff-25, signoff-23 | met |
+| function against the reference model, RTL | every bench run passes | 16 of 16 items at the top and 15 of 15 at the slice (12 runs each; `done_reset` and `done_axi_reset` in the core-reset run, `held_timing` in the limits run); revision B's bench 15 of 15 items in its sign-off | `bc4700e`, signoff-28; `d0df429`, signoff-25 and signoff-23 | met |
+| throughput | at least 7.6 read beats per cycle | 7.82 | `bc4700e`, signoff-28 | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `bc4700e`, signoff-28; `d0df429`, signoff-25 | met, in CI |
+| mutants | 26 of 30, 14 of 20 in control | top, slice and revision B slice pass (revision B 26 of 30, 86.7%, and 19 of 20 in control) | `bc4700e`, signoff-28; `d0df429`, signoff-25, signoff-23 | met |
 | slice size | about 26,000 cells | 30,999 at synthesis; 44,724 placed | `c39ff89`, slice-route-07 | over the estimate, reported |
-| top size | about 14,000 cells of its own | 22,075 at synthesis; 35,434 placed and routed without taps and fill | `d0df429`, top-route-18 | over the estimate, reported |
+| top size | about 14,000 cells of its own | 22,075 at synthesis; 35,437 placed and routed without taps and fill | `bc4700e`, top-route-19 | over the estimate, reported |
 | setup and hold, slice | 0 at SS; hold 0 at SS, TT and FF | setup +6.7 ps at SS (`pc0_cmd_ready` into a scheduler clock gate, on the 440 ps channel budget); hold +7.3 ps at FF | `d0df429`, slice-route-08, signoff-25 | met |
-| setup and hold, top | 0 | setup +5.1 ps at SS (`scan_in[7]` into `u_tree`), hold +1.0 ps at FF | `d0df429`, top-route-18, signoff-26 | met |
-| port skew | at most 5% of the period at the port registers | slice 46.6 ps at SS (0 of 1,568 over), top 44.0 ps at SS (0 of 422 over) | `d0df429`, signoff-25, signoff-26 | met |
-| cross-level clock skew | within 5% of the period (47 ps) | 15.6 ps | `d0df429`, `make clock-report` on top-route-18 | met |
+| setup and hold, top | 0 | setup +5.1 ps at SS (`scan_in[7]` into `u_tree`), hold +1.0 ps at FF | `bc4700e`, top-route-19, signoff-28 | met |
+| port skew | at most 5% of the period at the port registers | slice 46.6 ps at SS (0 of 1,568 over), top 44.0 ps at SS (0 of 422 over) | `bc4700e`, signoff-25, signoff-28 | met |
+| cross-level clock skew | within 5% of the period (47 ps) | 15.6 ps | `bc4700e`, `make clock-report` on top-route-19 | met |
 | slice routing | no violation, no overflow | no overflow; route repair's detailed route left 11 markers on 6 nets at the west end of the port band, which the hold ECO routed again with no marker left; sign-off's routing and DRC checks pass | `79bec04`, slice-route-08 | met |
-| top routing | no violation, no overflow | no overflow in any macro channel; detailed routes clean (`make route-report`) | `d0df429`, top-route-18 | met |
-| slice utilization | 52% | 56.3% routed (`make targets`) | `d0df429`, slice-route-08 | open: 1.3 points over the 3-point band |
-| top logic utilization | 54% | 53.0% routed (`make targets`) | `d0df429`, top-route-18 | met |
+| top routing | no violation, no overflow | no overflow in any macro channel; detailed routes clean, the flat ECO's 6 nets too (`make route-report`) | `bc4700e`, top-route-19 | met |
+| slice utilization | 52% | 56.3% routed (`make targets`): 6,587 um2 of cells and 3,429 um2 of macros over 17,779 um2; the hold repair's 6,983 buffers take 2.9 points | `bc4700e`, slice-route-08 | open: 1.3 points over the 3-point band; meeting it needs a larger slice outline and a new top floorplan |
+| top logic utilization | 54% | 53.0% routed (`make targets`) | `bc4700e`, top-route-19 | met |
 | channels between slices | at most 12 um | 10.044 um | top-place-01 | met |
-| SLVT share | at most 25% of cells | 3.60% slice, 3.42% top | `make targets` on top-route-18 | met |
-| IR drop at SS | slice 0.6%, top 2.4%, sum 3% per rail | slice VDD 0.439%, VSS 0.450%; top VDD 1.841%, VSS 1.911% (12.0 mV); sums 2.280% and 2.360% (`make targets`); estimates, since the SRAMs' power is only what their views state, and sign-off adds the specification's 3 mW a macro to its Liberty power (8.84 mW an accumulator SRAM) | signoff-25, signoff-26 | met |
-| slew | 320 ps | slice 297.0 ps, top 298.1 ps at SS | signoff-25, signoff-26 | met |
-| DRC and LVS | clean | both levels and revision B's slice: lvs 7 of 7 items, drc 3 of 3 items (the top on the deck's sample of windows) | signoff-25, signoff-26, signoff-23 | met, the top's DRC on a sample |
+| SLVT share | at most 25% of cells | 3.60% slice, 3.43% top | `bc4700e`, `make targets` on top-route-19 | met |
+| IR drop at SS | slice 0.6%, top 2.4%, sum 3% per rail | slice VDD 0.439%, VSS 0.450%; top VDD 1.841%, VSS 1.911% (12.0 mV); sums 2.280% and 2.360% (`make targets`); estimates, since the SRAMs' power is only what their views state, and sign-off adds the specification's 3 mW a macro to its Liberty power (8.84 mW an accumulator SRAM) | signoff-25, signoff-28 | met |
+| slew | 320 ps | slice 297.0 ps, top 298.1 ps at SS | signoff-25, signoff-28 | met |
+| DRC and LVS | clean | both levels and revision B's slice: lvs 7 of 7 items, drc 3 of 3 items (the top on the deck's sample of windows) | signoff-25, signoff-28, signoff-23 | met, the top's DRC on a sample |
 | sign-off, slice | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; recorded | `d0df429`, slice-route-08, signoff-25 | met |
-| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; recorded (signoff-24, before the last hold ECO, failed port skew at 50.0 ps and levels on the slice's stale run) | `d0df429`, top-route-18, signoff-26 | met |
+| sign-off, top | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; recorded (signoff-26 on top-route-18, before the flat ECO, passed with the same figures) | `bc4700e`, top-route-19, signoff-28 | met |
 | sign-off, revision B slice | SIGNOFF PASS, at most 250 cells added and moved | **SIGNOFF PASS**, 29 checks; 192 cells added, 0 moved; setup +6.6 ps, hold +7.7 ps, port skew 47.0 ps (signoff-22 before `held_timing`: mutants 25 of 30) | `20d8043`, eco-06, signoff-23 | met |
-| sign-off, revision B top | SIGNOFF PASS, nothing of the top's own changed | **SIGNOFF PASS**, 30 checks; no cell of the top changed; setup +5.1 ps, hold +1.0 ps, port skew 44.0 ps, as revision A's top | `d0df429`, signoff-27 | met |
-| flat timing across the hierarchy | 0 | with sign-off's SDC of each mode and corner: setup -30.9 ps at SS (func; `u_split`'s `seg_data` into slice 3 through its input hold buffers), TNS -695.1 ps; hold -5.3 ps at FF (slice 3's `res_data` into `u_tree`), +3.7 ps at SS | `make flat-sta` on top-route-18 | open: the views leave out the derate inside the slice |
-| scan shift through every chain | every chain shifts | every chain of both levels shifts with no mismatch on the final netlists (2 in the slice, 9 at the top) | `make scan-sim` on top-route-18 | met |
-| four-state simulation | no control output unknown after reset | none unknown on the final netlists of top-route-18 with slice-route-08 (262 cycles), with registers from Liberty stand-ins | `make xcheck-final` on top-route-18 | met |
+| sign-off, revision B top | SIGNOFF PASS, nothing of the top's own changed | **SIGNOFF PASS**, 30 checks; no cell of the top changed; setup +5.1 ps, hold +1.0 ps, port skew 44.0 ps, as revision A's top | `bc4700e`, top-route-19, signoff-29 | met |
+| flat timing across the hierarchy | 0 | with sign-off's SDC of each mode and corner: setup +2.9 ps at SS (func; `pc6_cmd_ready` into slice 3's scheduler clock gate), hold +1.0 ps at FF, +3.7 ps at SS; shift met (top-route-18 before the flat ECO: setup -30.9 ps, hold -5.3 ps) | `bc4700e`, `make flat-sta` on top-route-19 | met |
+| scan shift through every chain | every chain shifts | every chain of both levels shifts with no mismatch on the final netlists of both revisions (2 in the slice, 9 at the top) | `bc4700e`, `make scan-sim`, and `4d3ff30`, `make scan-sim-revb` (revision B), on top-route-19 | met |
+| four-state simulation | no control output unknown after reset | none unknown on the final netlists of top-route-19 with slice-route-08 and of revision B (262 cycles), with registers from Liberty stand-ins | `bc4700e`, `make xcheck-final` and `make xcheck-revb` on top-route-19 | met |
 | outline | about 478 x 222 um | 534.006 x 264.924 um, with a 12-row port band under the slices | `f24400e`, top-route-04 | larger: the slice is 123.9 x 148.2 um |
 
 ## RTL freeze
@@ -155,6 +158,7 @@ input and requires it to fail.
 | `make slice-place`, `make top-place` | each level through detailed placement, with the floorplan check |
 | `make scan-sim` | pushes a pattern through every scan chain of the final netlists (slice alone, and the top with its four slices) and checks it at `scan_out` |
 | `make xcheck` | a four-state simulation in Icarus of the top, on the RTL and on the netlists, in which no control output may be unknown after reset |
+| `make scan-sim-revb`, `make xcheck-revb` | the scan shift and the four-state check on revision B's final netlists (its top takes revision A's scan order with revision B's slice chain lengths) |
 | `make flat-sta` | flat timing of the top with its four slices as netlists, each level's SPEF and sign-off's SDC of each mode and corner (which names the top's own reference registers), SS and FF, both modes; run it after both levels' sign-off |
 | `make targets` | utilization per level, the channels between slices, the SLVT share and the sum of the two levels' IR drop |
 | `make route-report` | global-route overflow in macro channels and routing violations at macro pins, per level |
