@@ -158,5 +158,10 @@ Not run or open
 ---------------
 
 - The slice's utilization (56.3%) is unchanged: this pass changed no slice.
+  Counted on ``slice-route-08``'s final database: standard cells 6,587 um2
+  and macros 3,429 um2 over a core of 17,779 um2; the hold buffers take
+  514 um2, and 4,011 of the 4,853 that the hold repair named ``hold*`` (292
+  um2, 1.6 points) lie on buffer chains from the input ports, for the input
+  hold budgets.
 - The stage's 5 ps setup margin on crossing paths left 2.9 ps in the check
   where the port budgets' reference register differs.
