@@ -275,8 +275,9 @@ recorded.
 [76] The flat ECO stage on ``top-route-18``'s hold-ECO layout: 447 cells one
 flavour faster and 3 hold buffers, from flat timing with ``slice-route-08``'s
 netlist and wires, routed with no marker; the flow's figures on the views
-after the stage; the tree to detailed-route stages built again by make at
-10 threads came out equal to ``top-route-18``'s (``runs/route-15.rst``).
+after the stage; with the tree to detailed-route stages built again by make
+at 10 threads, the detailed route's database came out byte for byte equal to
+``top-route-18``'s (``runs/route-15.rst``).
 [77] SIGNOFF PASS, recorded; ``make flat-sta`` then met at every mode and
 corner (setup +2.9 ps at SS, hold +1.0 ps at FF). [78] Revision B's top:
 ``top-route-19`` with revision B's slice views and GDS, SIGNOFF PASS, no
