@@ -427,8 +427,8 @@ signed off (``signoff-23``, 192 cells added). So is revision B's top on it
 - The slice's utilization is 56.3%, over the plan's 52% within 3 points:
   its hold repair added 6,983 buffers (514 um2, 2.9 points) to a core sized
   for the placed cells before hold repair. 4,011 of those buffers (292 um2,
-  1.6 points) sit on the input ports' buffer chains, for input hold budgets
-  that allow nothing for the top's own register and wire. A core of at
+  1.6 points) sit on the input ports' buffer chains, for the input hold
+  budgets (section Port budgets of the specification). A core of at
   least 18,211 um2 (55%) moves the slices' outline and the top's floorplan.
 - Every figure that passes through an SRAM rests on its typical view alone
   and is an estimate, IR drop included.
